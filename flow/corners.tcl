@@ -37,6 +37,15 @@ proc set_aside_divided_clocks { } {
   set_false_path -to $divided
 }
 
+# repair passes over nets that the mode holds constant, such as the BIST enable that reaches every macro, so the
+# test mode is freed while they get their buffers
+proc repair_design_in_every_mode { } {
+  set test_mode [get_ports {test_mode[0] test_mode[1]}]
+  unset_case_analysis $test_mode
+  repair_design
+  set_case_analysis 0 $test_mode
+}
+
 proc worst_slack { scene side } {
   set slack [sta::worst_slack_scene [sta::find_scene $scene] $side]
   return [format %.3f [sta::time_sta_ui $slack]]

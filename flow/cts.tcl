@@ -8,7 +8,8 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # shared tie cells
-# synthesis gave every tied pin its own tie cell; one cell now serves up to eight pins of a 40 um square, the kit's fanout limit
+# synthesis gave every tied pin a tie cell of its own, and one cell now serves up to eight pins within a 40 um square,
+# the kit's fanout limit
 set tie_fanout 8
 set tie_reach [expr { 40 * $dbu }]
 set ties {}
@@ -102,7 +103,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 50 \
   -distance_between_buffers 100 \
   -apply_ndr none \
-  -dont_use_dummy_load \
+  -balance_levels \
   -repair_clock_nets
 
 $out_clock_pad connect $out_clock
@@ -124,11 +125,6 @@ check_placement -verbose
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
-# sram branch timing
-# the macros' gates tap the core tree at the level that brings the macros about 0.8 ns ahead of their read registers
-# at the slow corner, which pays for the read path and for the hold of address and control pins
-set sram_advance 0.8
-
 # latency midway between the early and the late arrival
 proc mean_arrival { pins } {
   set total 0.0
@@ -137,6 +133,68 @@ proc mean_arrival { pins } {
   }
   return [expr { $total / (2 * [llength $pins]) }]
 }
+
+# register clock pins below a clock net, through the tree's buffers
+proc clock_pins_below { net } {
+  set found {}
+  if { $net eq "NULL" } {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [$iterm isOutputSignal] || [$master isBlock] } {
+      continue
+    }
+    if { [get_property [get_lib_cells [$master getName]] is_buffer] } {
+      lappend found {*}[clock_pins_below [[$inst findITerm X] getNet]]
+    } elseif { [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+      lappend found [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $found
+}
+
+# group gate balance
+# the tree builder balances the gated subtrees only coarsely, so buffers ahead of the early gates bring every
+# gate's registers to the latest gate's mean at the slow corner
+set balance_step 0.06
+set core_gates {}
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_lgcp* [[$inst getMaster] getName]] || $inst in $sram_gates } {
+    continue
+  }
+  set clocks [lmap clock [get_property [get_pins "[$inst getName]/CLK"] clocks] { get_name $clock }]
+  set registers [clock_pins_below [[$inst findITerm GCLK] getNet]]
+  if { "core_clk" in $clocks && [llength $registers] > 0 } {
+    dict set core_gates $inst $registers
+  }
+}
+set latest 0.0
+dict for {gate registers} $core_gates {
+  set latest [expr { max($latest, [mean_arrival $registers]) }]
+}
+set balance_buffers 0
+dict for {gate registers} $core_gates {
+  set before [mean_arrival $registers]
+  set clock_pin [get_pins "[$gate getName]/CLK"]
+  set added 0
+  while { $latest - [mean_arrival $registers] > $balance_step && $added < 20 } {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $clock_pin -buffer_name gate_balance
+    estimate_parasitics -placement
+    incr added
+  }
+  incr balance_buffers $added
+  puts [format "balance: %s from %.3f to %.3f ns" [$gate getName] $before [mean_arrival $registers]]
+}
+puts "balance: $balance_buffers buffers ahead of [dict size $core_gates] gates, to $latest ns"
+detailed_placement
+estimate_parasitics -placement
+
+# sram branch timing
+# the macros' gates tap the core tree at the level that brings the macros about 0.8 ns ahead of their read registers
+# at the slow corner, which pays for the read path and for the hold of address and control pins
+set sram_advance 0.8
 
 proc join_sram_gates { net } {
   foreach gate $::sram_gates {

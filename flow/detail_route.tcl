@@ -22,7 +22,7 @@ detailed_route \
 
 # antennas the router left, with one more pass of the router each round
 set rounds 0
-while { [check_antennas] > 0 && $rounds < 3 } {
+while { [check_antennas] > 0 && $rounds < 2 } {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 1
   filler_placement $filler_masters

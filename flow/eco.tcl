@@ -5,7 +5,8 @@ read_corner_stage 11_final
 read_tree_constraints
 set_aside_divided_clocks
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_spef -corner slow $build_dir/11_final.spef
+read_spef -corner fast $build_dir/11_final.spef
 report_stage routed
 
 set block [ord::get_db_block]
@@ -28,7 +29,7 @@ if { $violated } {
   set before [placement_of]
 
   global_route -start_incremental
-  repair_design
+  repair_design_in_every_mode
   repair_timing -setup -setup_margin 0.05
   repair_timing -hold -hold_margin 0.05
   detailed_placement
@@ -55,11 +56,17 @@ if { $violated } {
   filler_placement $filler_masters
   connect_supplies
   check_placement -verbose
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
-  check_antennas -report_file $build_dir/reports/eco_antennas.rpt
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
 
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  report_stage eco
+  # rerouted long nets can break the antenna rule again
+  if { [check_antennas] > 0 } {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1
+    filler_placement $filler_masters
+    connect_supplies
+    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
+  }
+  check_antennas -report_file $build_dir/reports/eco_antennas.rpt
 }
 
 # hand-off views of the final database

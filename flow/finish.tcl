@@ -8,3 +8,7 @@ check_placement -verbose
 report_design_area
 
 write_stage 11_final
+
+# the extraction drops the router's patches from the wires, so it runs on the written database's copy
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/11_final.spef

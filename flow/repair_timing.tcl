@@ -9,7 +9,7 @@ estimate_parasitics -placement
 report_stage tree
 
 # electrical limits after the tree
-repair_design
+repair_design_in_every_mode
 report_stage design
 
 # setup, then hold at both corners

@@ -45,7 +45,8 @@ $(FINAL_ODB): $(flow_build)/11_final.odb $(call content,eco,flow/eco.tcl)
 	$(call run_route_stage,eco,eco)
 
 # stream with the kit's layer map and cell layouts, then the seal ring into the top cell, then the kit's metal fill
-# within it; the kit's Activ and poly fill takes too long on this die, and the cells' own Activ meets its density
+# within it. The kit's Activ and poly fill takes too long on this die, and the cells' own Activ meets its density.
+# The kit's seal ring script lays its width along y, so the die's height is given as the width.
 kit_scripts = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 kit_klayout = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 platform = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -62,12 +63,14 @@ $(FINAL_GDS): $(FINAL_ODB) $(call content,gds,flow/gds.py)
 	  -rd layer_map=$(platform)/sg13g2.map -rd lefs="$(stream_lefs)" \
 	  -rd layouts="$(stream_layouts)" -rd out=$(flow_build)/final_stream.gds > $(flow_logs)/gds_stream.log 2>&1
 	read width height < $(flow_build)/die_size.txt && \
-	  $(kit_klayout) -r $(kit_scripts)/sealring.py -rd width=$$width -rd height=$$height \
+	  $(kit_klayout) -r $(kit_scripts)/sealring.py -rd width=$$height -rd height=$$width \
 	  -rd output=$(flow_build)/sealring.gds > $(flow_logs)/gds_sealring.log 2>&1
 	klayout -zz -r flow/gds.py -rd step=seal -rd design=$(flow_build)/final_stream.gds \
 	  -rd ring=$(flow_build)/sealring.gds -rd out=$(flow_build)/final_sealed.gds > $(flow_logs)/gds_seal.log 2>&1
-	$(kit_klayout) -r $(kit_scripts)/filler.py -rd output_file=$@ -rd no_activ \
+	$(kit_klayout) -r $(kit_scripts)/filler.py -rd output_file=$(flow_build)/final_filled.gds -rd no_activ \
 	  $(flow_build)/final_sealed.gds > $(flow_logs)/gds_fill.log 2>&1
+	klayout -zz -r flow/gds.py -rd step=fill -rd design=$(flow_build)/final_filled.gds -rd out=$@ \
+	  > $(flow_logs)/gds_flatten.log 2>&1
 
 clock-report: $(FINAL_ODB)
 	$(flow_env) python3 scripts/clock_report.py $(FINAL_ODB) --out $(flow_build)/reports/clock_report.txt

@@ -18,8 +18,12 @@ foreach net [$block getNets] {
     break
   }
 }
+# the extraction reaches the timer only through a parasitics file
 if { $routed } {
+  set parasitics [file rootname $::env(REPORT_FILE)].spef
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $parasitics
+  read_spef $parasitics
 } elseif { [grt::have_routes] } {
   estimate_parasitics -global_routing
 } else {
