@@ -666,12 +666,16 @@ lie outside the 180 um pad cells on every side.
      - 4 signal, 2 VDD, 2 VSS, IOVDD, IOVSS
 
 The placement follows the data flow from west to east. The frame buffers stand in a column 150 um in from the
-west core edge as four pairs, the two macros of a pair facing each other across a 60 um channel that holds their
-read registers and address logic. The column is 1,370 um high. Capture fills the strip between the column and
+west core edge, all eight facing their pins south across 70 um channels, so that each channel carries the data,
+address and control nets of one macro. Facing pairs across 60 um channels put two macros' nets into one channel,
+which overflowed at global routing (run route-1). The column is 1,440 um high. Capture fills the strip between the column and
 the west pads, and the despread pipes, correction and slicer lie east of the column. The two modem state macros
-sit in the north-east corner with the tracking loop beside them. The four maps sit as two pairs in the south-east
-near the SPI pads, and the output FIFO and registers at the middle of the east edge. Macros are flush with the
-core edge or 60 um apart, with their pins facing the logic.
+sit in the north-east corner, both facing south, with the tracking loop beside them. The four maps sit as two
+pairs in the south-east near the SPI pads, all facing north, and the output FIFO and registers at the middle of
+the east edge. Macros are flush with the core edge or at least 60 um apart, with their pins facing the logic and
+no channel holding the pins of two macros. The macro pins are 0.26 um squares on the macro's edge, so each macro
+stands where a horizontal routing track (0.42 um pitch) crosses its pins' middle; off that grid the router finds
+no on-grid access to the pins (DRT-0418 on every other macro of the column in run route-2).
 
 Signals use Metal1 to Metal5 and TopMetal1 and TopMetal2 carry power. The macros block Metal1 to Metal4, so routes
 cross the frame-buffer column west to east on Metal5. The SRAM clock pins get their own branch, early by about

@@ -19,10 +19,20 @@ proc macro_size { inst } {
 }
 
 # the pins of every macro lie on its bottom edge: R0 faces them south, MX north
+# their pins are 0.26 um squares on the macro's edge, so the macro stands where a horizontal routing track crosses
+# the pins' middle; elsewhere the router finds no access on the grid for every other macro of a column
 proc place_sram { inst x y orientation } {
+  lassign [macro_size $inst] width height
+  set pin_middle [expr { $orientation eq "R0" ? $::sram_pin_depth / 2 : $height - $::sram_pin_depth / 2 }]
+  set y [expr { round(($y + $pin_middle) / $::track_pitch_y) * $::track_pitch_y - $pin_middle }]
+  if { $y + $height > $::core_y + $::core_height } {
+    set y [expr { $y - $::track_pitch_y }]
+  } elseif { $y < $::core_y } {
+    set y [expr { $y + $::track_pitch_y }]
+  }
+  set y [expr { round($y * 200) / 200.0 }]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
-  lassign [macro_size $inst] width height
   set left [expr { max($x - $::halo_back, $::core_x) }]
   set right [expr { min($x + $width + $::halo_back, $::core_x + $::core_width) }]
   if { $orientation eq "R0" } {
@@ -48,28 +58,30 @@ if { [llength $frame_buffers] != 8 || [llength $states] != 2 || [llength $maps] 
 set core_right [expr { $core_x + $core_width }]
 set core_top [expr { $core_y + $core_height }]
 
-# frame buffers: a column of four facing pairs west of the pipes, channel 0 at the top
+# frame buffers: a column of eight, channel 0 at the top, every one facing its pins south, so that each channel
+# carries the pins of one macro only; facing pairs put two macros' data into one 60 um channel, which overflowed
+# at global route
 lassign [macro_size [lindex $frame_buffers 0]] width height
-set column_height [expr { 8 * $height + 7 * $macro_spacing }]
+set column_height [expr { 8 * $height + 7 * $frame_buffer_spacing }]
 set x [expr { $core_x + ceil($frame_buffer_inset / $site_width) * $site_width }]
 set y [expr { $core_y + round(($core_height + $column_height) / 2 / $row_height) * $row_height }]
-foreach inst $frame_buffers orientation {R0 MX R0 MX R0 MX R0 MX} {
+foreach inst $frame_buffers {
   set y [expr { $y - $height }]
-  place_sram $inst $x $y $orientation
-  set y [expr { $y - $macro_spacing }]
+  place_sram $inst $x $y R0
+  set y [expr { $y - $frame_buffer_spacing }]
 }
 
-# modem state: flush with the north-east corner, tracking in the channel between them
+# modem state: flush with the north-east corner, both facing south, tracking in the channel between them
 lassign [macro_size [lindex $states 0]] width height
 set x [expr { $core_right - $width }]
 place_sram [lindex $states 0] $x [expr { $core_top - $height }] R0
-place_sram [lindex $states 1] $x [expr { $core_top - 2 * $height - $macro_spacing }] MX
+place_sram [lindex $states 1] $x [expr { $core_top - 2 * $height - $macro_spacing }] R0
 
-# maps: two facing pairs flush with the south-east corner, near the host interface pads
+# maps: two pairs flush with the south-east corner, near the host interface pads, all facing north
 lassign [macro_size [lindex $maps 0]] width height
 foreach pair {0 1} {
   set x [expr { $core_right - $width - (1 - $pair) * ($width + $macro_spacing) }]
-  place_sram [lindex $maps [expr { 2 * $pair }]] $x [expr { $core_y + $height + $macro_spacing }] R0
+  place_sram [lindex $maps [expr { 2 * $pair }]] $x [expr { $core_y + $height + $macro_spacing }] MX
   place_sram [lindex $maps [expr { 2 * $pair + 1 }]] $x $core_y MX
 }
 
