@@ -28,8 +28,8 @@ if { $violated } {
   remove_fillers
   set before [placement_of]
 
+  # repair_design on routed parasitics did not finish a step in five minutes (route-3), so the ECO repairs timing only
   global_route -start_incremental
-  repair_design_in_every_mode
   repair_timing -setup -setup_margin 0.05
   repair_timing -hold -hold_margin 0.05
   detailed_placement

@@ -32,7 +32,9 @@ $(flow_build)/8_repair.odb: $(flow_build)/7_cts.odb \
 	$(call run_route_stage,repair_shift,repair_shift_fast,SHIFT_CORNER=fast)
 	$(call run_route_stage,repair_shift,repair_shift_slow,SHIFT_CORNER=slow)
 
-$(flow_build)/9_groute.odb: $(flow_build)/8_repair.odb $(call content,global_route,flow/global_route.tcl)
+$(flow_build)/9_groute.odb: $(flow_build)/8_repair.odb \
+  $(call content,global_route,flow/groute_repair.tcl flow/global_route.tcl flow/groute_layers.tcl)
+	$(call run_route_stage,groute_repair,groute_repair)
 	$(call run_route_stage,global_route,global_route)
 
 $(flow_build)/10_route.odb: $(flow_build)/9_groute.odb $(call content,detail_route,flow/detail_route.tcl)
