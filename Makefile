@@ -46,7 +46,7 @@ ci: model-test function-checks global-place early floorplan-check
 
 # the whole chip from a clean checkout to GDS, then the sign-off command and the own checks on the final database;
 # each step runs even when an earlier one fails, and the target fails if any did
-final_checks = scan-sim mbist-sim xcheck hold-area utilization ir-shift ir-full
+final_checks = scan-sim mbist-sim xcheck hold-area utilization clock-report ir-shift ir-full
 signoff: $(FINAL_GDS)
 	status=0; \
 	signoff run $(CONFIG) --out build/signoff/$(DESIGN) -j $(THREADS) || status=1; \

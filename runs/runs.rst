@@ -78,3 +78,23 @@ standard cells without fill, with macros and pads left out.
      - not routed
      - 1,044,415
      - :doc:`place_4`
+   * - route-2
+     - a104376 (macros turned, before the pin grid)
+     - global route
+     - -1.70
+     - -54.42
+     - -0.33 (fast)
+     - 103 (CUGR); 1 (FastRoute)
+     - not routed
+     - not recorded
+     - :doc:`route_2`
+   * - route-3
+     - 6549a0f
+     - GDS with seal ring and fill
+     - +0.89 (extracted)
+     - 0
+     - +0.04 (slow), +0.06 (fast)
+     - 0
+     - 0 (router), 0 antenna
+     - 1,970,123 with macros
+     - :doc:`route_3`
