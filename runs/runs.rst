@@ -79,7 +79,7 @@ standard cells without fill, with macros and pads left out.
      - 1,044,415
      - :doc:`place_4`
    * - route-2
-     - a104376 (macros turned, before the pin grid)
+     - f77798e with the macros turned, before the pin grid of a104376
      - global route
      - -1.70
      - -54.42
@@ -96,5 +96,5 @@ standard cells without fill, with macros and pads left out.
      - +0.04 (slow), +0.06 (fast)
      - 0
      - 0 (router), 0 antenna
-     - 1,970,123 with macros
+     - 1,104,454
      - :doc:`route_3`
