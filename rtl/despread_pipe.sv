@@ -35,8 +35,9 @@ module despread_pipe #(
     logic [WIDTH-2:0]       stage_in_q;
     logic [WIDTH-1:0]       extended_i;
     logic [WIDTH-1:0]       extended_q;
-    logic [WIDTH-1:0]       delay_i [DELAY];
-    logic [WIDTH-1:0]       delay_q [DELAY];
+    // packed, since synthesis folds unpacked delay lines into one memory and the mapped registers lose their names
+    logic [DELAY-1:0][WIDTH-1:0] delay_i;
+    logic [DELAY-1:0][WIDTH-1:0] delay_q;
     logic [WIDTH-1:0]       sum_i;
     logic [WIDTH-1:0]       sum_q;
     logic [WIDTH-1:0]       difference_i;
