@@ -62,3 +62,21 @@ proc report_stage { title } {
     hold slow [worst_slack slow min] ns (total [negative_slack slow min])"
   report_design_area
 }
+
+# pins over their slew and capacitance limits, counted from the timer's report
+proc report_electrical { title } {
+  set counts {}
+  foreach check {-max_slew -max_capacitance} {
+    utl::redirectStringBegin
+    report_check_types $check -violators
+    set text [utl::redirectStringEnd]
+    set pins {}
+    foreach line [split $text \n] {
+      if { [regexp {^(\S+)\s.*VIOLATED} $line -> pin] } {
+        dict set pins $pin 1
+      }
+    }
+    lappend counts [dict size $pins]
+  }
+  puts "$title: [lindex $counts 0] pins over their slew limit, [lindex $counts 1] over their capacitance limit"
+}

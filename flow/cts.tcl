@@ -191,6 +191,37 @@ puts "balance: $balance_buffers buffers ahead of [dict size $core_gates] gates, 
 detailed_placement
 estimate_parasitics -placement
 
+# slow clock pins
+# the tree builder does not see that the macros block the lower layers, so a tree net into a frame-buffer channel
+# reaches its registers over a long detour; a buffer among each such net's slow registers restores the edge. The
+# placement estimate reads about 0.7 of the routed slew there, so the aim is 0.12 ns at the slow corner for a limit
+# of 0.15 ns at the typical one
+set clock_slew_aim 0.12
+set slow_sinks [dict create]
+foreach pin [get_pins -quiet */CLK] {
+  if { ![get_property $pin is_register_clock] || [get_property $pin slew_max] <= $clock_slew_aim } {
+    continue
+  }
+  dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set sink_buffers 0
+dict for {net pins} $slow_sinks {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr { $x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    set y [expr { $y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+  }
+  set count [llength $pins]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name clock_sink \
+    -location [list [expr { $x / $count }] [expr { $y / $count }]]
+  incr sink_buffers
+}
+detailed_placement
+estimate_parasitics -placement
+puts "sinks: $sink_buffers buffers for [llength [concat {*}[dict values $slow_sinks]]] clock pins over $clock_slew_aim ns"
+
 # sram branch timing
 # the macros' gates tap the core tree at the level that brings the macros about 0.8 ns ahead of their read registers
 # at the slow corner, which pays for the read path and for the hold of address and control pins

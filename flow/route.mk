@@ -1,5 +1,6 @@
 route_constraints = $(addprefix constraints/,flow.sdc clocks_mission.sdc environment.sdc ports_mission.sdc crossings.sdc reset.sdc)
 shift_constraints = $(addprefix constraints/,shift.sdc clocks_shift.sdc environment.sdc ports_scan.sdc reset.sdc)
+capture_constraints = $(addprefix constraints/,capture.sdc clocks_capture.sdc ports_scan.sdc)
 route_env = $(flow_env) FLOW_SDC=$(CURDIR)/constraints/flow.sdc
 
 FINAL_ODB = $(flow_build)/final.odb
@@ -26,11 +27,13 @@ $(flow_build)/7_cts.odb: $(PLACED_ODB) $(call content,cts,flow/cts.tcl flow/corn
 
 # the output delays and the shift repair each need a session of one corner
 $(flow_build)/8_repair.odb: $(flow_build)/7_cts.odb \
-  $(call content,repair,flow/output_delay.tcl flow/repair_timing.tcl flow/repair_shift.tcl flow/corners.tcl $(shift_constraints))
+  $(call content,repair,flow/output_delay.tcl flow/repair_timing.tcl flow/repair_shift.tcl flow/corners.tcl $(shift_constraints) $(capture_constraints))
 	$(call run_route_stage,output_delay,output_delay)
 	$(call run_route_stage,repair_timing,repair_timing)
 	$(call run_route_stage,repair_shift,repair_shift_fast,SHIFT_CORNER=fast)
 	$(call run_route_stage,repair_shift,repair_shift_slow,SHIFT_CORNER=slow)
+	$(call run_route_stage,repair_shift,repair_capture_fast,SHIFT_CORNER=fast TEST_MODE=capture)
+	$(call run_route_stage,repair_shift,repair_capture_slow,SHIFT_CORNER=slow TEST_MODE=capture)
 
 $(flow_build)/9_groute.odb: $(flow_build)/8_repair.odb \
   $(call content,global_route,flow/groute_repair.tcl flow/global_route.tcl flow/groute_layers.tcl)
