@@ -18,7 +18,8 @@ proc read_corner_stage { name } {
   foreach library $::fast_libraries {
     read_liberty -corner fast $library
   }
-  source $::platform_dir/setRC.tcl
+  set_corner_rc slow slow
+  set_corner_rc fast fast
   set_dont_use $::dont_use_cells
 }
 
@@ -39,10 +40,10 @@ proc set_aside_divided_clocks { } {
 
 # repair passes over nets that the mode holds constant, such as the BIST enable that reaches every macro, so the
 # test mode is freed while they get their buffers
-proc repair_design_in_every_mode { } {
+proc repair_design_in_every_mode { args } {
   set test_mode [get_ports {test_mode[0] test_mode[1]}]
   unset_case_analysis $test_mode
-  repair_design
+  repair_design {*}$args
   set_case_analysis 0 $test_mode
 }
 

@@ -18,7 +18,8 @@ estimate_parasitics -global_routing
 report_stage groute
 report_electrical groute
 
-repair_design_in_every_mode
+# route-5 left 13 macro outputs and inputs over their limits after this repair, so it keeps a margin
+repair_design_in_every_mode -slew_margin 10 -cap_margin 10
 report_stage design
 report_electrical design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100

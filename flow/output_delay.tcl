@@ -6,7 +6,7 @@ read_db $build_dir/7_cts.odb
 foreach library $fast_libraries {
   read_liberty $library
 }
-source $platform_dir/setRC.tcl
+set_corner_rc fast
 set_dont_use $dont_use_cells
 read_tree_constraints
 estimate_parasitics -placement

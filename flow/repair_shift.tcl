@@ -18,7 +18,7 @@ read_db $build_dir/$input.odb
 foreach library [set ${corner}_libraries] {
   read_liberty $library
 }
-source $platform_dir/setRC.tcl
+set_corner_rc $corner
 set_dont_use $dont_use_cells
 
 # shift mode as sign-off sees it, so that the crossings between the capture, host and core clock trees get hold

@@ -90,11 +90,31 @@ proc set_routing_resources { } {
   set_global_routing_layer_adjustment Metal2-Metal5 0.3
 }
 
+# wire parasitics
+# sign-off extracts with the kit's nominal rules and takes 1.12 and 0.88 times their capacitance as the slow and
+# fast corners' RC, so the estimates are scaled alike; route-5 met setup by 0.39 ns on nominal parasitics and
+# missed it by 0.06 ns at sign-off
+set wire_cap_scale {slow 1.12 fast 0.88}
+
+proc set_corner_rc { corner {scene ""} } {
+  set scale [dict get $::wire_cap_scale $corner]
+  set corner_args [expr { $scene eq "" ? {} : [list -corner $scene] }]
+  set rc [open $::platform_dir/setRC.tcl]
+  foreach line [split [read $rc] \n] {
+    if { [regexp {^(set_(layer|wire)_rc .*-capacitance) (\S+)(.*)$} $line -> head - capacitance tail] } {
+      {*}$head [expr { $capacitance * $scale }] {*}$tail {*}$corner_args
+    } elseif { [string match set_layer_rc* $line] } {
+      {*}$line {*}$corner_args
+    }
+  }
+  close $rc
+}
+
 proc read_stage { name } {
   read_db $::build_dir/$name.odb
   read_kit_libraries
   read_constraints
-  source $::platform_dir/setRC.tcl
+  set_corner_rc slow
   set_dont_use $::dont_use_cells
 }
 
@@ -179,7 +199,7 @@ set io_filler_masters {
 set frame_buffer_inset 150.0
 set macro_spacing 60.0
 set frame_buffer_spacing 70.0
-set halo_back 40.0
+set halo_back 20.0
 set halo_pin_side 10.0
 set sram_pin_depth 0.26
 
