@@ -98,3 +98,23 @@ standard cells without fill, with macros and pads left out.
      - 0 (router), 0 antenna
      - 1,104,454
      - :doc:`route_3`
+   * - route-4
+     - 603e206 on route-3's RTL
+     - detailed route, stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not reached
+     - not recorded
+     - :doc:`route_5`
+   * - route-5
+     - 603e206
+     - GDS with seal ring and fill; sign-off without the decks
+     - -0.060 (sign-off), +0.391 (flow)
+     - -0.12
+     - +0.072 (fast)
+     - 0
+     - 0 (router)
+     - 1,112,931
+     - :doc:`route_5`

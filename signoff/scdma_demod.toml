@@ -37,6 +37,16 @@ ports = []
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis, in the placement stages"
 
+# seven unnamed flops of the netlist stand for these eight registers, two of them merged
+[[retimed]]
+registers = [
+  "u_core.u_correction.product_sum[0]", "u_core.u_correction.product_sum[1]",
+  "u_core.u_correction.product_sum[2]", "u_core.u_correction.product_sum[3]",
+  "u_core.u_tracking.rotate_sum[0]", "u_core.u_tracking.rotate_sum[1]",
+  "u_core.track_level_i[0]", "u_core.track_level_q[0]",
+]
+reason = "synthesis merges and renames the low bits of the carry-save sums and of the track levels"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
