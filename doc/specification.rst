@@ -607,8 +607,8 @@ The result appears on the output port and in STATUS, as given in *scdma_demod in
 Floorplan
 =========
 
-The die is a rectangle with its long sides west and east. The outline below is derived from the cell estimate,
-and it is fixed at RTL freeze from the synthesized area, which has not happened yet.
+The die is a rectangle with its long sides west and east. The outline below was first derived from the cell
+estimate, and it is fixed at RTL freeze from the synthesized and placed area, as given after the table.
 
 .. list-table:: Area
    :header-rows: 1
@@ -639,11 +639,13 @@ The core is about 1,600 um wide and 2,130 um high. A pad ring 180 um deep and a 
 of about 2,080 by 2,610 um. The 70 pads are 80 um wide. The west side holds 27 pads, which need 2,160 um of the
 2,250 um between its corner cells.
 
-The flow computes the outline in the same way from the synthesized netlist, with each flop at the area of its
-scan twin. The one-pipe netlist has 11,278 scan flops and 1.03 mm2 of cells before the 15% allowance, more than
-the estimate, so the core at 53% is 3.82 mm2, 1,694.88 um wide and 2,256.66 um high, keeping the estimate's
-aspect ratio. The die is 2,455.20 by 3,020.22 um, because the bond pads (70 um) and the seal ring offset (70 um)
-lie outside the 180 um pad cells on every side.
+At RTL freeze the flow computes the outline in the same way from the synthesized netlist of commit bf2b39e,
+with each flop at the area of its scan twin. Its 11,278 scan flops and other cells come to 1,009,543 um2, more
+than the estimate. With the 15% allowance and the macros' 865,669 um2, the core at 53% utilization is 3.82 mm2,
+1,694.88 um wide and 2,256.66 um high, keeping the estimate's aspect ratio. The die is 2,455.20 by 3,020.22 um,
+because the bond pads (70 um) and the seal ring offset (70 um) lie outside the 180 um pad cells on every side.
+Placed, the cells and macros take 1,911,324 um2, 50.0% of the core (run route-5). The clock tree, hold buffers
+and repair bring this to the figure that the README gives for the routed chip, still under 53%.
 
 .. list-table:: Pads
    :header-rows: 1
