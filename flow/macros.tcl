@@ -21,10 +21,11 @@ proc macro_size { inst } {
 # the pins of every macro lie on its bottom edge: R0 faces them south, MX north
 # their pins are 0.26 um squares on the macro's edge, so the macro stands where a horizontal routing track crosses
 # the pins' middle; elsewhere the router finds no access on the grid for every other macro of a column
-proc place_sram { inst x y orientation } {
+proc place_sram { inst x y orientation { snap round } } {
   lassign [macro_size $inst] width height
   set pin_middle [expr { $orientation eq "R0" ? $::sram_pin_depth / 2 : $height - $::sram_pin_depth / 2 }]
-  set y [expr { round(($y + $pin_middle) / $::track_pitch_y) * $::track_pitch_y - $pin_middle }]
+  set track [tcl::mathfunc::$snap [expr { ($y + $pin_middle) / $::track_pitch_y }]]
+  set y [expr { $track * $::track_pitch_y - $pin_middle }]
   if { $y + $height > $::core_y + $::core_height } {
     set y [expr { $y - $::track_pitch_y }]
   } elseif { $y < $::core_y } {
@@ -75,14 +76,16 @@ foreach inst $frame_buffers {
 lassign [macro_size [lindex $states 0]] width height
 set x [expr { $core_right - $width }]
 place_sram [lindex $states 0] $x [expr { $core_top - $height }] R0
-place_sram [lindex $states 1] $x [expr { $core_top - 2 * $height - $macro_spacing }] R0
+set placed_y [expr { [lindex [[lindex $states 0] getLocation] 1] / double($dbu) }]
+place_sram [lindex $states 1] $x [expr { $placed_y - $height - $macro_spacing }] R0 floor
 
 # maps: two pairs flush with the south-east corner, near the host interface pads, all facing north
 lassign [macro_size [lindex $maps 0]] width height
 foreach pair {0 1} {
   set x [expr { $core_right - $width - (1 - $pair) * ($width + $macro_spacing) }]
-  place_sram [lindex $maps [expr { 2 * $pair }]] $x [expr { $core_y + $height + $macro_spacing }] MX
   place_sram [lindex $maps [expr { 2 * $pair + 1 }]] $x $core_y MX
+  set placed_y [expr { [lindex [[lindex $maps [expr { 2 * $pair + 1 }]] getLocation] 1] / double($dbu) }]
+  place_sram [lindex $maps [expr { 2 * $pair }]] $x [expr { $placed_y + $height + $macro_spacing }] MX ceil
 }
 
 # legality: inside the core and clear of each other

@@ -5,50 +5,73 @@ at a core clock of 133.12 MHz. Samples of eight channels enter on the west edge 
 Each 128-chip spreading interval is despread by a streaming 128-point fast Walsh-Hadamard transform, corrected
 with the owning modem's complex gain and phase, sliced (QPSK to 64-QAM) and tracked per modem, and every
 decision leaves on the east edge as a 16-bit word to the MAC. The chip is one flat level: 70 pads, 14 SRAM
-macros and about 39,000 logic cells, with full scan in four staggered shift groups and memory BIST.
+macros and about 34,000 logic cells with 11,281 registers, with full scan in four staggered shift groups and
+memory BIST.
 
-![placed chip](runs/placed.png)
+![routed chip](runs/routed.png)
 
 The design is specified in `doc/specification.rst`, its ports and registers in `doc/interface.rst`, and the
 review of its plan in `doc/design_review.rst`. Runs are listed in `runs/runs.rst`.
 
 ## Status
 
-The chip is **not signed off**. The RTL, the testbench, the constraints of all four modes and the flow through
-detailed placement are complete and run in CI. The back-end stages (clock tree, repair, routing, finish, ECO, GDS)
-are written and have run into detailed routing (route-1), which did not converge: global routing overflows and the clock tree has
-2.57 ns of skew; no routed database, GDS or whole sign-off run exists yet. The RTL is not frozen. Every figure
-below names the run that made it and the commit it ran on.
+The chip is **not signed off**. It is routed to a GDS with the kit's seal ring and metal fill (route-5, commit
+603e206), and the sign-off command has judged it in every mode at the slow, typical and fast corners, except
+for the decks: 23 checks pass, and setup (-0.060 ns at three endpoints), clock slew (one register), slew and
+capacitance limits, the RTL-to-layout comparison and the record are open. DRC and LVS last ran on route-3's GDS
+(commit 6549a0f): LVS passed, and DRC failed on density only, because the kit's fill script runs here without
+its Activ and poly step. The project's own checks pass on route-5's final netlist and database. Every open
+item stands in `signoff/pending` with its figure.
+
+**RTL freeze** is declared at commit bf2b39e. The core outline at 53% utilization, 1,694.88 by 2,256.66 um in a
+die of 2,455.20 by 3,020.22 um, is derived in the specification from the synthesized netlist of that commit and
+the placed area of route-5. Later RTL changes need a reason from a report, a review or a failing test.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| sustained throughput, core cycles per interval at the output | at most 3,328 | 2,046 | bench workload (e45bef1) |
-| latency, last chip at the input register to last decision at the output | at most 19,990 ns | 17,590 ns | bench workload (e45bef1) |
-| placed setup slack, slow corner, 5% OCV, 225 ps uncertainty, ideal clocks | at least -0.376 ns | +0.58 ns | place-4 (f8ece55) |
-| setup and hold in every mode with extracted parasitics | no negative slack | not run; at global route setup -1.07 ns, hold -0.77 ns | route-1 (79c122b) |
-| static IR drop per rail at 1.25x, full load | at most 2% | 0.55% (own script, placed, estimate); sign-off ir not run | ir-1 (017244a) |
-| static IR drop per rail at 1.25x, shift | at most 2% | 0.33% (own script, placed, estimate) | ir-1 (017244a) |
-| shift group share of scan flops | at most 30% | 25.0% each | place-4 (f8ece55) |
-| chain lengths | within 5% | 704 to 705 flops | place-4 (f8ece55) |
-| hold buffers | under 10% of cell area | 807 buffers after repair; area share not measured on a final database | route-1 (79c122b) |
-| core utilization | 53% | 50.0% at placement, 51% after repair | place-4 (f8ece55), route-1 (79c122b) |
-| testbench on RTL | every run passes | 11 of 11 | signoff bench (e45bef1) |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | signoff mutants (e45bef1) |
-| coverage, lines and branches | 90% | 98.7%, 96.7% | signoff coverage (e45bef1) |
-| scan shift through every chain, no macro clocked in shift | 0 mismatches | 0 mismatches, 0 macro clock edges (placed netlist) | scan-sim (4e069e7) |
+| sustained throughput, core cycles per interval at the output | at most 3,328 | 2,046 | sign-off bench, route-5 (603e206) |
+| latency, last chip at the input register to last decision at the output | at most 19,990 ns | 17,590 ns | sign-off bench, route-5 (603e206) |
+| setup in every mode, extracted, 5% OCV, slow corner | no negative slack | -0.060 ns in func and bist (3 endpoints); shift +3.08, capture +20.0 ns | sign-off, route-5 (603e206) |
+| hold in every mode, extracted, all corners | no negative slack | +0.072 ns (fast corner, func, bist and capture) | sign-off, route-5 (603e206) |
+| output timing at the MAC (review finding R9) | no negative slack | setup +1.647 ns, hold +0.380 ns | sign-off, route-5 (603e206) |
+| clock slew at registers, typical corner | at most 150 ps | 163.9 ps at one register | sign-off, route-5 (603e206) |
+| slew and capacitance limits | none over | 65 slew and 38 capacitance misses at the slow corner | sign-off, route-5 (603e206) |
+| static IR drop per rail at 1.25x, full load | at most 1.6% (sign-off), 2% | 0.61% (sign-off) | sign-off, route-5 (603e206) |
+| static IR drop per rail at 1.25x, shift, random fill | at most 2% | 0.21% (own script) | ir-shift, route-5 (603e206) |
+| shift group share of scan flops | at most 30% | 25.0% each | floorplan check, route-5 (603e206) |
+| chain lengths | within 5% | 704 to 705 flops in 16 chains | scan-sim, route-5 (603e206) |
+| scan shift through every chain, no macro clocked in shift | 0 mismatches | 0 mismatches in 135,336 bits, 0 macro clock edges | scan-sim, route-5 (603e206) |
+| memory BIST on the final netlist | passes, and catches a fault | 14 macros clear; a stuck-at-1 cell in macro 10 flagged alone | mbist-sim, route-5 (603e206) |
+| control outputs known after reset, four-state | never unknown | out_valid, out_clk, spi_miso known in 1,524 samples | xcheck, route-5 (603e206) |
+| hold buffers | under 10% of cell area | 1.14% (779 buffers) | hold-area, route-5 (603e206) |
+| core utilization | 53% | 51.73% | utilization, route-5 (603e206) |
+| DRC and LVS | clean | LVS clean; DRC density misses (Activ 30.3%, GatPoly 11.6%, Metal2 33.9%, 26 metal windows) | sign-off, route-3 (6549a0f) |
+| testbench on RTL and on the final netlist | every run passes | 11 of 11, gate-level too | sign-off bench and gatesim, route-5 (603e206) |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | sign-off mutants, route-5 (603e206) |
+| coverage, lines and branches | 90% | 98.7%, 96.7% | sign-off coverage, route-5 (603e206) |
 
-Open items are listed in `signoff/pending` and in `doc/design_review.rst`. Known weaknesses that are not
-failing items:
+Known weaknesses that are not failing items:
 
-- Three mutants survive the bench: the `~reset_clear` term of the despread start condition, which no input can
-  make decide anything, and the lost resets of `clear_pending` (tracking) and `sample_valid` (capture), which a
-  reset of any length clears through their neighbours.
+- Five mutants survive the bench. The `~reset_clear` term of the despread start condition can decide nothing,
+  and the lost resets of `clear_pending` (tracking) and `sample_valid` (capture) are cleared by their neighbours
+  within any reset; these three are argued unobservable, not proved. Two survivors appeared with the RTL freeze
+  and have no better test yet: the tracking engine's idle term without `!clear_pending`, and the despread
+  control's `if (start)` stuck at 1 in the logic of `frame_open`.
+- Several clock-domain crossings are safe by the host's and tester's rules rather than by structure, and
+  sign-off checks only their listing: the read holding register into the SPI transmit shifter (needs
+  `spi_sclk` at or below 20 MHz), the SPI shifter's and frame registers' reset release (needs `spi_cs_n` high
+  while `rst_n` rises, and 50 ns before the first `spi_sclk` edge), and `rst_n` held high through capture.
+- The capture FIFO has no full flag. It cannot overflow while the core side never stalls and `core_clk` is
+  faster than `adc_clk`.
 - A capture reset alone restarts the frame-buffer half at 0 while an earlier interval may still be decoded, so the
   interface requires the host to issue it only after the last word of any interval in decode.
 - The divide-by-two register keeps running in scan mode, so in capture the output port's pop and holding logic
   see an uncontrolled phase.
 - The west and east VDD pads reach the core ring over about 16 um of the pad ring's own rail, not a strap of their
   own.
+- The kit's DRC marks 867 recommended-rule markers (Pad.fR, metal exit length) where each bond pad meets its I/O
+  cell; sign-off does not count them, since they lie inside the pad cells.
+
 ## Tools
 
 The project needs the installed tools of this machine: Yosys with its built-in slang reader, OpenROAD and
@@ -60,7 +83,10 @@ from `signoff run signoff/scdma_demod.toml` is a sign-off.
 
     bash .ci/run
 
-It installs pytest, runs the model tests, `signoff run --only lock,design,bench,mutants`, synthesis, the
-floorplan with pads, macros and power grid, scan flop swap, global placement, shift group assignment and chain
-stitching, detailed placement, the floorplan and scan check, and `signoff run --early` on the placed database.
-`make place` builds the placed database alone, and `make scan-sim mbist-sim xcheck` runs the netlist checks on it.
+It installs pytest, runs the model tests, `signoff run --only lock,design,bench,mutants,coverage`, synthesis,
+the floorplan with pads, macros and power grid, scan flop swap, global placement, shift group assignment and
+chain stitching, detailed placement, the floorplan and scan check, and `signoff run --early` on the placed
+database. `make signoff` rebuilds the chip from a clean checkout through the clock tree, repair in every mode,
+global and detailed routing, finish, ECO and GDS, then runs `signoff run signoff/scdma_demod.toml` and the own
+checks (scan shift, memory BIST, four-state reset, hold-buffer area, utilization, clock report and both IR
+workloads) on the final database; it takes about two hours.
