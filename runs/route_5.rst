@@ -52,3 +52,13 @@ run's detailed-routing log, so its stage time is not recorded. Extracted::
 
 The ECO stage found nothing to repair. Stage times: global placement 311 s, tree 68 s, repair 53 s, shift and
 capture repair 53 s, global route with repair 258 s and again 240 s, finish 17 s, ECO 27 s.
+
+Own IR analysis of the routed database (scripts/ir_drop.py), full load with the sign-off run's activity and
+shift with random fill, each at 1.25 times its power; maps ``ir_full_routed.png`` and ``ir_shift_routed.png``
+(VDD)::
+
+    IR FULL PASS: VDD 8.8 mV (0.73%), VSS 8.1 mV (0.67%) at 1.25 x 130.4 mW, limit 24.0 mV (2% of 1.2 V)
+    IR SHIFT PASS: VDD 2.5 mV (0.21%), VSS 2.3 mV (0.19%) at 1.25 x 36.8 mW, limit 24.0 mV (2% of 1.2 V)
+
+The drop peaks over the despread and correction logic east of the frame-buffer column, farthest from the north
+and south supply pads; sign-off's own analysis read 0.61% at the workload's power.
