@@ -786,10 +786,14 @@ def case_state_contention():
     for address in (5, 77, 200, 333, 460):
         table[address] = entry(busy_modem, 3)
     setup(case, 2, 0x0B, table, coefficient_writes={busy_modem: word0(UNITY, 0, 12, 0)})
+
+    # accumulators written after the clear that follows a reset are kept, because the first frame start finds
+    # no open frame, and the first frame-end update carries them into the frequency read at the end
+    case.state_write(1, 0x10, word1(-0x3400, 0x5100, 40))
     lead_for(case)
     turned = word0(*rotation(4.0), 30, 0)
 
-    for index in range(6):
+    for index in range(8):
         if index == 1:
             case.set_address(busy_modem)
             case.set_data(turned)
@@ -807,6 +811,11 @@ def case_state_contention():
         elif index == 4:
             case.state_read(0, busy_modem)
         elif index == 5:
+            case.state_read(1, busy_modem)
+        elif index == 6:
+            # a write after a frame-end update stands, because a frame start after a closed frame clears nothing
+            case.state_write(1, busy_modem, word1(0x2A00, -0x1800, 300))
+        elif index == 7:
             case.state_read(1, busy_modem)
         case.interval(frame=index % 2 == 0)
     case.state_read(0, 0x10)
