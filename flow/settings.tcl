@@ -199,7 +199,7 @@ set io_filler_masters {
 set frame_buffer_inset 150.0
 set macro_spacing 60.0
 set frame_buffer_spacing 70.0
-set halo_back 20.0
+set halo_back 40.0
 set halo_pin_side 10.0
 set sram_pin_depth 0.26
 

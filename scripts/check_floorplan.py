@@ -7,8 +7,7 @@ import re
 import sys
 
 UTILIZATION_PCT = 53.0
-# keep-out behind a macro; the channels themselves are judged by the macro spacing
-HALO_UM = 20.0
+HALO_UM = 40.0
 MACRO_SPACING_UM = 60.0
 FLUSH_UM = 0.5
 CHAINS = 16
