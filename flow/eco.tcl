@@ -5,8 +5,8 @@ read_corner_stage 11_final
 read_tree_constraints
 set_aside_divided_clocks
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-read_spef -corner slow $build_dir/11_final.spef
-read_spef -corner fast $build_dir/11_final.spef
+read_spef -corner slow $build_dir/11_final_slow.spef
+read_spef -corner fast $build_dir/11_final_fast.spef
 report_stage routed
 
 set block [ord::get_db_block]
