@@ -8,6 +8,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 read_spef -corner slow $build_dir/11_final_slow.spef
 read_spef -corner fast $build_dir/11_final_fast.spef
 report_stage routed
+file mkdir $build_dir/reports
 
 set block [ord::get_db_block]
 

@@ -76,32 +76,9 @@ def seal():
     layout.write(setting("out"))
 
 
-def flatten_fill():
-    layout = pya.Layout()
-    layout.read(setting("design"))
-    top_cell = layout.top_cell()
-
-    # the kit's fill comes as cells placed in the top cell, and its shapes go into the top cell itself
-    fill_cells = [cell.cell_index() for cell in layout.each_cell() if cell.name.endswith("_FILL_CELL")]
-    for layer_index in layout.layer_indexes():
-        shapes = pya.Shapes()
-        found = top_cell.begin_shapes_rec(layer_index)
-        found.select_cells(fill_cells)
-        found.unselect_cells([top_cell.cell_index()])
-        found.select_cells(fill_cells)
-        while not found.at_end():
-            shapes.insert(found.shape(), found.trans())
-            found.next()
-        top_cell.shapes(layer_index).insert(shapes)
-    layout.delete_cells(fill_cells)
-    layout.write(setting("out"))
-
-
 if setting("step") == "stream":
     stream()
 elif setting("step") == "seal":
     seal()
-elif setting("step") == "fill":
-    flatten_fill()
 else:
     raise RuntimeError(f"gds: unknown step {setting('step')}")

@@ -49,8 +49,9 @@ $(flow_build)/11_final.odb: $(flow_build)/10_route.odb $(call content,finish,flo
 $(FINAL_ODB): $(flow_build)/11_final.odb $(call content,eco,flow/eco.tcl)
 	$(call run_route_stage,eco,eco)
 
-# stream with the kit's layer map and cell layouts, then the seal ring into the top cell, then the kit's metal fill
-# within it. The kit's Activ and poly fill takes too long on this die, and the cells' own Activ meets its density.
+# stream with the kit's layer map and cell layouts, then the seal ring into the top cell, then the fill. The kit's
+# fill script leaves Activ, GatPoly and Metal2 under their global density on this die (route-3), and its Activ
+# and poly step does not end, so the fill is the project's own.
 # The kit's seal ring script lays its width along y, so the die's height is given as the width.
 kit_scripts = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 kit_klayout = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
@@ -62,7 +63,7 @@ stream_lefs = $(addprefix $(platform)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg
 stream_layouts = $(addprefix $(platform)/gds/,sg13g2_stdcell.gds sg13g2_io.gds bondpad_70x70.gds) \
   $(foreach master,$(sram_masters),$(srams)/gds/$(master).gds)
 
-$(FINAL_GDS): $(FINAL_ODB) $(call content,gds,flow/gds.py)
+$(FINAL_GDS): $(FINAL_ODB) $(call content,gds,flow/gds.py flow/fill.py)
 	mkdir -p $(flow_logs)
 	klayout -zz -r flow/gds.py -rd step=stream -rd design=$(flow_build)/final.def -rd top=$(DESIGN) \
 	  -rd layer_map=$(platform)/sg13g2.map -rd lefs="$(stream_lefs)" \
@@ -72,10 +73,7 @@ $(FINAL_GDS): $(FINAL_ODB) $(call content,gds,flow/gds.py)
 	  -rd output=$(flow_build)/sealring.gds > $(flow_logs)/gds_sealring.log 2>&1
 	klayout -zz -r flow/gds.py -rd step=seal -rd design=$(flow_build)/final_stream.gds \
 	  -rd ring=$(flow_build)/sealring.gds -rd out=$(flow_build)/final_sealed.gds > $(flow_logs)/gds_seal.log 2>&1
-	$(kit_klayout) -r $(kit_scripts)/filler.py -rd output_file=$(flow_build)/final_filled.gds -rd no_activ \
-	  $(flow_build)/final_sealed.gds > $(flow_logs)/gds_fill.log 2>&1
-	klayout -zz -r flow/gds.py -rd step=fill -rd design=$(flow_build)/final_filled.gds -rd out=$@ \
-	  > $(flow_logs)/gds_flatten.log 2>&1
+	klayout -zz -r flow/fill.py -rd design=$(flow_build)/final_sealed.gds -rd out=$@ > $(flow_logs)/gds_fill.log 2>&1
 
 clock-report: $(FINAL_ODB)
 	$(flow_env) python3 scripts/clock_report.py $(FINAL_ODB) --out $(flow_build)/reports/clock_report.txt

@@ -2,10 +2,14 @@ include = "signoff/scdma_demod.limits.toml"
 design = "design.json"
 patience = 4
 
+# another build of the layout: signoff run ... -D flow=NAME
+[vars]
+flow = "flow"
+
 [files]
 synth = "build/synth/scdma_demod.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "build/$flow/final.odb"
+gds = "build/$flow/final.gds"
 
 # pads have their own Liberty at each corner
 [[corner]]
