@@ -118,3 +118,13 @@ standard cells without fill, with macros and pads left out.
      - 0 (router)
      - 1,112,931
      - :doc:`route_5`
+   * - eco-1
+     - 1418aee on route-5's database
+     - GDS with the project's fill; sign-off, decks running
+     - +0.199 (sign-off)
+     - 0
+     - +0.072 (fast)
+     - 0
+     - 0 (router)
+     - 1,112,931
+     - :doc:`eco_1`

@@ -15,28 +15,32 @@ review of its plan in `doc/design_review.rst`. Runs are listed in `runs/runs.rst
 
 ## Status
 
-The chip is **not signed off**. It is routed to a GDS with the kit's seal ring and metal fill (route-5, commit
-603e206), and the sign-off command has judged it in every mode at the slow, typical and fast corners, except
-for the decks: 23 checks pass, and setup (-0.060 ns at three endpoints), clock slew (one register), slew and
-capacitance limits, the RTL-to-layout comparison and the record are open. DRC and LVS last ran on route-3's GDS
-(commit 6549a0f): LVS passed, and DRC failed on density only, because the kit's fill script runs here without
-its Activ and poly step. The project's own checks pass on route-5's final netlist and database. Every open
-item stands in `signoff/pending` with its figure.
+The chip is **not signed off**. It is routed to a GDS with the kit's seal ring and the project's own fill. The
+best database is eco-1: route-5's routed chip (flow of commit 603e206) taken through the finish, ECO and GDS
+stages of commit 1418aee, which extract it at sign-off's corner RC and repair its last setup misses. Sign-off
+judged it in every mode at the slow, typical and fast corners: 23 checks pass, setup and hold are met
+everywhere, and clock slew (one register), slew and capacitance limits, the RTL-to-layout comparison and the
+record are open. The decks (DRC and LVS) were still running on eco-1's GDS when this README was written; on
+route-3's GDS LVS passed and DRC failed on fill density only, which the project's fill addresses. The project's
+own checks pass on route-5's final netlist and database. Every open item stands in `signoff/pending` with its
+figure. `make signoff` at the head commit runs the later flow (route-8), which also repairs the electrical
+limits before routing; its sign-off has not been run.
 
 **RTL freeze** is declared at commit bf2b39e. The core outline at 53% utilization, 1,694.88 by 2,256.66 um in a
 die of 2,455.20 by 3,020.22 um, is derived in the specification from the synthesized netlist of that commit and
-the placed area of route-5. Later RTL changes need a reason from a report, a review or a failing test.
+the placed area of route-5. Later RTL changes need a reason from a report, a review or a failing test. The
+bench has changed since (a stronger state-contention run), the RTL has not.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| sustained throughput, core cycles per interval at the output | at most 3,328 | 2,046 | sign-off bench, route-5 (603e206) |
-| latency, last chip at the input register to last decision at the output | at most 19,990 ns | 17,590 ns | sign-off bench, route-5 (603e206) |
-| setup in every mode, extracted, 5% OCV, slow corner | no negative slack | -0.060 ns in func and bist (3 endpoints); shift +3.08, capture +20.0 ns | sign-off, route-5 (603e206) |
-| hold in every mode, extracted, all corners | no negative slack | +0.072 ns (fast corner, func, bist and capture) | sign-off, route-5 (603e206) |
+| sustained throughput, core cycles per interval at the output | at most 3,328 | 2,046 | sign-off bench, eco-1 (1418aee) |
+| latency, last chip at the input register to last decision at the output | at most 19,990 ns | 17,590 ns | sign-off bench, eco-1 (1418aee) |
+| setup in every mode, extracted, 5% OCV, all corners | no negative slack | +0.199 ns (slow corner, func and bist) | sign-off, eco-1 (1418aee) |
+| hold in every mode, extracted, all corners | no negative slack | +0.072 ns (fast corner) | sign-off, eco-1 (1418aee) |
 | output timing at the MAC (review finding R9) | no negative slack | setup +1.647 ns, hold +0.380 ns | sign-off, route-5 (603e206) |
-| clock slew at registers, typical corner | at most 150 ps | 163.9 ps at one register | sign-off, route-5 (603e206) |
-| slew and capacitance limits | none over | 65 slew and 38 capacitance misses at the slow corner | sign-off, route-5 (603e206) |
-| static IR drop per rail at 1.25x, full load | at most 1.6% (sign-off), 2% | 0.61% (sign-off) | sign-off, route-5 (603e206) |
+| clock slew at registers, typical corner | at most 150 ps | 163.9 ps at one register | sign-off, eco-1 (1418aee) |
+| slew and capacitance limits | none over | 65 slew and 38 capacitance misses at the slow corner | sign-off, eco-1 (1418aee) |
+| static IR drop per rail, full load | at most 1.6% at the workload's power (2% at 1.25x) | 0.61% (sign-off); 0.73% at 1.25x (own script) | sign-off and ir-full, route-5 (603e206) |
 | static IR drop per rail at 1.25x, shift, random fill | at most 2% | 0.21% (own script) | ir-shift, route-5 (603e206) |
 | shift group share of scan flops | at most 30% | 25.0% each | floorplan check, route-5 (603e206) |
 | chain lengths | within 5% | 704 to 705 flops in 16 chains | scan-sim, route-5 (603e206) |
@@ -45,18 +49,19 @@ the placed area of route-5. Later RTL changes need a reason from a report, a rev
 | control outputs known after reset, four-state | never unknown | out_valid, out_clk, spi_miso known in 1,524 samples | xcheck, route-5 (603e206) |
 | hold buffers | under 10% of cell area | 1.14% (779 buffers) | hold-area, route-5 (603e206) |
 | core utilization | 53% | 51.73% | utilization, route-5 (603e206) |
-| DRC and LVS | clean | LVS clean; DRC density misses (Activ 30.3%, GatPoly 11.6%, Metal2 33.9%, 26 metal windows) | sign-off, route-3 (6549a0f) |
-| testbench on RTL and on the final netlist | every run passes | 11 of 11, gate-level too | sign-off bench and gatesim, route-5 (603e206) |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | sign-off mutants, route-5 (603e206) |
-| coverage, lines and branches | 90% | 98.7%, 96.7% | sign-off coverage, route-5 (603e206) |
+| DRC and LVS | clean | in progress on eco-1; route-3: LVS clean, DRC density misses only | sign-off, route-3 (6549a0f) |
+| testbench on RTL and on the final netlist | every run passes | bench 16 of 16 items, gate-level 22 of 22 | sign-off bench and gatesim, eco-1 (1418aee) |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off mutants, eco-1 (1418aee) |
+| coverage, lines and branches | 90% | 98.7%, 96.7% | sign-off coverage, eco-1 (1418aee) |
 
 Known weaknesses that are not failing items:
 
-- Five mutants survive the bench. The `~reset_clear` term of the despread start condition can decide nothing,
-  and the lost resets of `clear_pending` (tracking) and `sample_valid` (capture) are cleared by their neighbours
-  within any reset; these three are argued unobservable, not proved. Two survivors appeared with the RTL freeze
-  and have no better test yet: the tracking engine's idle term without `!clear_pending`, and the despread
-  control's `if (start)` stuck at 1 in the logic of `frame_open`.
+- Four mutants survive the bench, each argued unobservable at the outputs, not proved. The `~reset_clear` term
+  never decides a despread start, because the pending clear fires long before capture can complete an interval
+  after a reset. The lost resets of `clear_pending` (tracking) and `sample_valid` (capture) are cleared during
+  any reset by their own next-state logic. Tracking's idle flag without `!clear_pending` decides only the host
+  state grant, which also waits for the datapath, and the datapath stays busy until a cycle after tracking is
+  idle again.
 - Several clock-domain crossings are safe by the host's and tester's rules rather than by structure, and
   sign-off checks only their listing: the read holding register into the SPI transmit shifter (needs
   `spi_sclk` at or below 20 MHz), the SPI shifter's and frame registers' reset release (needs `spi_cs_n` high
