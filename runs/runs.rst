@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow on the whole chip at the slow corner (1.08 V, 125 C) with 5% derates and
+``signoff.csv`` holds the main figures of eco-1 as written by ``signoff run --record`` (timing, layout and bench
+checks), against which later sign-off runs compare. Each row below is one run of the flow on the whole chip at the slow corner (1.08 V, 125 C) with 5% derates and
 225 ps of setup uncertainty, func mode. Placement figures use ideal clocks and placement parasitics. Areas are
 standard cells without fill, with macros and pads left out.
 
