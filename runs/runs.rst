@@ -129,3 +129,23 @@ standard cells without fill, with macros and pads left out.
      - 0 (router)
      - 1,112,931
      - :doc:`eco_1`
+   * - route-6, route-7
+     - f439655, 7d8b8e2
+     - stopped at placement and at global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 187 (route-7)
+     - not reached
+     - not recorded
+     - :doc:`route_8`
+   * - route-8
+     - 5181111 with a9e3fd0's finish and ECO
+     - ECO; sign-off of timing and layout only
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     - 0
+     - 0 (router)
+     - not recorded
+     - :doc:`route_8`

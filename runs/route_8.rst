@@ -1,0 +1,36 @@
+route-8: the head flow with sign-off's corner RC at every stage
+===============================================================
+
+The whole flow from placement to the ECO on commit 5181111, with the finish and ECO stages of a9e3fd0 (they
+joined while the run was in detailed routing): every stage scales the wire capacitance to 1.12 and 0.88 times
+nominal at the slow and fast corners as sign-off does, repair_design on the global route keeps 10% of margin,
+and stacked macros keep 60 um after the pin-grid snap. route-6 and route-7 were started on the way there and
+stopped: route-6 for the macro spacing that the floorplan check found at 59.72 um, route-7 because a 20 um back
+halo let the placer fill the channels, and global routing overflowed by 187. The GDS of this run was not
+written, and the decks, the function and logic checks and the own scripts were not run on it.
+
+Flow lines (slow corner setup, both corners hold, on the scaled parasitics)::
+
+    worst slack max 0.35
+    sinks: 4 buffers for 5 clock pins over 0.12 ns
+    repair: setup slow 0.255 ns (total 0.000), hold fast 0.089 ns (total 0.000), hold slow 0.106 ns (total 0.000)
+    capture slow: hold -0.587 ns before
+    capture slow: hold 0.110 ns, setup 18.931 ns after
+    groute: 463 pins over their slew limit, 107 over their capacitance limit
+    design: 26 pins over their slew limit, 28 over their capacitance limit
+    repaired: setup slow 0.040 ns (total 0.000), hold fast 0.054 ns (total 0.000), hold slow 0.163 ns (total 0.000)
+    Total          3274900        423280           12.92%             0 /  0 /  0
+    groute: setup slow -0.286 ns (total -0.619), hold fast -0.065 ns (total -0.141), hold slow 0.117 ns (total 0.000)
+    routed: setup slow -0.355 ns (total -0.355), hold fast -0.074 ns (total -0.074), hold slow 0.076 ns (total 0.000)
+    eco: 22 nets routed again
+
+Detailed routing took 1,472 s and the ECO 740 s. Sign-off on the final database, timing and layout groups only::
+
+    PASS  slack        78 of 78 items passed, 480 s
+    OPEN  electrical   13 of 37 items passed, 478 s
+        fail slew/func/slow_1p08V_125C: 29 pins over; worst ...g_macro[0].u_sram.u_macro/A_BIST_ADDR[6] 0.8893 ns (at most 0.5952)
+        fail capacitance/func/slow_1p08V_125C: 24 pins over; worst u_core.u_modem_state.u_word0.u_macro/A_DOUT[45] 124.3 fF (at most 64)
+
+Against eco-1 the slew misses at the slow corner fell from 65 to 29 and the capacitance misses from 38 to 24.
+The capacitance misses are the outputs of modem state word 0, whose read registers the placer keeps away from
+the macro's pin edge; a region for the read registers in front of each macro is the next step.
