@@ -27,10 +27,13 @@ Flow lines (slow corner setup, both corners hold, on the scaled parasitics)::
 Detailed routing took 1,472 s and the ECO 740 s. Sign-off on the final database, timing and layout groups only::
 
     PASS  slack        78 of 78 items passed, 480 s
+    FAIL  clocks       38 of 39 items passed, 642 s
+            fail pending/*: nothing fails under the pending row scdma_demod:clocks: remove the row
     OPEN  electrical   13 of 37 items passed, 478 s
         fail slew/func/slow_1p08V_125C: 29 pins over; worst ...g_macro[0].u_sram.u_macro/A_BIST_ADDR[6] 0.8893 ns (at most 0.5952)
         fail capacitance/func/slow_1p08V_125C: 24 pins over; worst u_core.u_modem_state.u_word0.u_macro/A_DOUT[45] 124.3 fF (at most 64)
 
-Against eco-1 the slew misses at the slow corner fell from 65 to 29 and the capacitance misses from 38 to 24.
+Every clock item passed (the one failure is the pending row written for eco-1's slow clock pin): the tree
+stage now finds slow clock pins on the scaled estimate. Against eco-1 the slew misses at the slow corner fell from 65 to 29 and the capacitance misses from 38 to 24.
 The capacitance misses are the outputs of modem state word 0, whose read registers the placer keeps away from
 the macro's pin edge; a region for the read registers in front of each macro is the next step.

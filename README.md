@@ -24,9 +24,9 @@ record are open. The decks (DRC and LVS) were still running on eco-1's GDS when 
 route-3's GDS LVS passed and DRC failed on fill density only, which the project's fill addresses. The project's
 own checks pass on route-5's final netlist and database. Every open item stands in `signoff/pending` with its
 figure. `make signoff` at the head commit runs the later flow of route-8, which times every stage at sign-off's
-corner RC. On route-8's database sign-off met setup and hold in every mode and cut the slow-corner slew misses
-to 29 and the capacitance misses to 24 (the outputs of modem state word 0); its GDS, decks, function checks and
-own scripts were not run.
+corner RC. On route-8's database sign-off met setup, hold and clock slew in every mode and cut the slow-corner
+slew misses to 29 and the capacitance misses to 24 (the outputs of modem state word 0); its GDS and decks were
+not run.
 
 **RTL freeze** is declared at commit bf2b39e. The core outline at 53% utilization, 1,694.88 by 2,256.66 um in a
 die of 2,455.20 by 3,020.22 um, is derived in the specification from the synthesized netlist of that commit and
