@@ -25,8 +25,9 @@ route-3's GDS LVS passed and DRC failed on fill density only, which the project'
 own checks pass on route-5's final netlist and database. Every open item stands in `signoff/pending` with its
 figure. `make signoff` at the head commit runs the later flow of route-8, which times every stage at sign-off's
 corner RC. On route-8's database sign-off met setup, hold and clock slew in every mode and cut the slow-corner
-slew misses to 29 and the capacitance misses to 24 (the outputs of modem state word 0); its GDS and decks were
-not run.
+slew misses to 29 and the capacitance misses to 24 (the outputs of modem state word 0); the function and logic
+checks and the own scripts pass on it as on eco-1, and its GDS and decks were not run. The CI script passed in
+a fresh clone of commit f049781.
 
 **RTL freeze** is declared at commit bf2b39e. The core outline at 53% utilization, 1,694.88 by 2,256.66 um in a
 die of 2,455.20 by 3,020.22 um, is derived in the specification from the synthesized netlist of that commit and
