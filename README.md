@@ -20,8 +20,9 @@ best database is eco-1: route-5's routed chip (flow of commit 603e206) taken thr
 stages of commit 1418aee, which extract it at sign-off's corner RC and repair its last setup misses. Sign-off
 judged it in every mode at the slow, typical and fast corners: 23 checks pass, setup and hold are met
 everywhere, and clock slew (one register), slew and capacitance limits, the RTL-to-layout comparison and the
-record are open. The decks (DRC and LVS) were still running on eco-1's GDS when this README was written; on
-route-3's GDS LVS passed and DRC failed on fill density only, which the project's fill addresses. The project's
+record are open. LVS passes on eco-1's GDS; its DRC was still running when this README was written, with the
+fill density, front-end, well and three of the six further rule decks already clean. On route-3's GDS, with the
+kit's fill, DRC had failed on density only. The project's
 own checks pass on route-5's final netlist and database. Every open item stands in `signoff/pending` with its
 figure. `make signoff` at the head commit runs the later flow of route-8, which times every stage at sign-off's
 corner RC. On route-8's database sign-off met setup, hold and clock slew in every mode and cut the slow-corner
@@ -52,7 +53,8 @@ bench has changed since (a stronger state-contention run), the RTL has not.
 | control outputs known after reset, four-state | never unknown | out_valid, out_clk, spi_miso known in 1,524 samples | xcheck, route-5 (603e206) |
 | hold buffers | under 10% of cell area | 1.14% (779 buffers) | hold-area, route-5 (603e206) |
 | core utilization | 53% | 51.73% | utilization, route-5 (603e206) |
-| DRC and LVS | clean | in progress on eco-1; route-3: LVS clean, DRC density misses only | sign-off, route-3 (6549a0f) |
+| LVS | clean | clean (26 of 26 items) | sign-off, eco-1 (1418aee) |
+| DRC | clean | density clean (Activ 39.7%, GatPoly 17.4%, Metal1 to Metal5 49 to 52%); the deck run had not ended | sign-off, eco-1 (1418aee) |
 | testbench on RTL and on the final netlist | every run passes | bench 16 of 16 items, gate-level 22 of 22 | sign-off bench and gatesim, eco-1 (1418aee) |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off mutants, eco-1 (1418aee) |
 | coverage, lines and branches | 90% | 98.7%, 96.7% | sign-off coverage, eco-1 (1418aee) |
