@@ -23,3 +23,18 @@ Sign-off then read setup +0.199 ns and hold +0.072 ns over every mode and corner
 The one failed item under slack is its pending row, which no longer has a miss under it. The ECO repairs timing
 only, so route-5's slew and capacitance misses and its one slow clock pin remain; the flow after route-5 repairs
 them before routing (route-8). The fill took 194 s on this GDS.
+
+The decks on eco-1's GDS (about 51 minutes for DRC)::
+
+    PASS  lvs          26 of 26 items passed, 1773 s
+    OPEN  drc          3 of 7 items passed, 3068 s
+        fail rule/metal1_filler_Offgrid: 2060 of '3.1 metal1_filler_Offgrid: metal1_filler layer is Offgrid (All features are on a drawing grid of 5 nm)'
+        fail rule/metal3_filler_Offgrid: 2828 of ...
+        fail rule/metal4_filler_Offgrid: 2612 of ...
+        fail rule/metal5_filler_Offgrid: 2476 of ...
+
+Density, front-end and well rules are clean: Activ 39.67%, GatPoly 17.44%, Metal1 to Metal5 49.24 to 52.34%,
+TopMetal1 29.99%, TopMetal2 25.22%. The off-grid shapes come from flow/fill.py, which calls fill_region without
+an origin, so KLayout picks one for each region and some fill cells land off the 5 nm grid. Giving every
+fill_region call an origin on the grid is the fix, to be judged by the next deck run; the 867 Pad.fR markers
+where each bond pad meets its I/O cell lie inside black boxes and are not counted.

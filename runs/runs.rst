@@ -121,12 +121,12 @@ standard cells without fill, with macros and pads left out.
      - :doc:`route_5`
    * - eco-1
      - 1418aee on route-5's database
-     - GDS with the project's fill; sign-off, decks running
+     - GDS with the project's fill; whole sign-off
      - +0.199 (sign-off)
      - 0
      - +0.072 (fast)
      - 0
-     - 0 (router)
+     - 9,976 off-grid fill shapes
      - 1,112,931
      - :doc:`eco_1`
    * - route-6, route-7

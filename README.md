@@ -20,9 +20,9 @@ best database is eco-1: route-5's routed chip (flow of commit 603e206) taken thr
 stages of commit 1418aee, which extract it at sign-off's corner RC and repair its last setup misses. Sign-off
 judged it in every mode at the slow, typical and fast corners: 23 checks pass, setup and hold are met
 everywhere, and clock slew (one register), slew and capacitance limits, the RTL-to-layout comparison and the
-record are open. LVS passes on eco-1's GDS; its DRC was still running when this README was written, with the
-fill density, front-end, well and three of the six further rule decks already clean. On route-3's GDS, with the
-kit's fill, DRC had failed on density only. The project's
+record are open. LVS passes on eco-1's GDS. Its DRC is clean on every rule, fill density included, except
+9,976 metal filler shapes off the 5 nm grid, which the project's fill places where it leaves the fill origin to
+KLayout; on route-3's GDS, with the kit's fill, DRC had failed on density only. The project's
 own checks pass on route-5's final netlist and database. Every open item stands in `signoff/pending` with its
 figure. `make signoff` at the head commit runs the later flow of route-8, which times every stage at sign-off's
 corner RC. On route-8's database sign-off met setup, hold and clock slew in every mode and cut the slow-corner
@@ -54,7 +54,7 @@ bench has changed since (a stronger state-contention run), the RTL has not.
 | hold buffers | under 10% of cell area | 1.14% (779 buffers) | hold-area, route-5 (603e206) |
 | core utilization | 53% | 51.73% | utilization, route-5 (603e206) |
 | LVS | clean | clean (26 of 26 items) | sign-off, eco-1 (1418aee) |
-| DRC | clean | density clean (Activ 39.7%, GatPoly 17.4%, Metal1 to Metal5 49 to 52%); the deck run had not ended | sign-off, eco-1 (1418aee) |
+| DRC | clean | 9,976 off-grid metal filler shapes; every other rule clean, density included (Activ 39.7%, GatPoly 17.4%, Metal1 to Metal5 49 to 52%) | sign-off, eco-1 (1418aee) |
 | testbench on RTL and on the final netlist | every run passes | bench 16 of 16 items, gate-level 22 of 22 | sign-off bench and gatesim, eco-1 (1418aee) |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off mutants, eco-1 (1418aee) |
 | coverage, lines and branches | 90% | 98.7%, 96.7% | sign-off coverage, eco-1 (1418aee) |
