@@ -9,11 +9,12 @@ report_design_area
 
 write_stage 11_final
 
-# the extraction drops the router's patches from the wires, so it runs on the written database's copy
-# sign-off takes 1.12 and 0.88 times the kit's nominal capacitance as the slow and fast corners' RC
+# the extraction drops the router's patches from the wires, so it runs on the written database's copy, and its
+# nominal capacitance is scaled to each corner as the estimates are
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/11_final.spef
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+set slow_scale [dict get $wire_cap_scale slow]
+adjust_rc -cc_factor $slow_scale -gndc_factor $slow_scale
 write_spef $build_dir/11_final_slow.spef
-adjust_rc -cc_factor [expr { 0.88 / 1.12 }] -gndc_factor [expr { 0.88 / 1.12 }]
+set fast_scale [expr { [dict get $wire_cap_scale fast] / $slow_scale }]
+adjust_rc -cc_factor $fast_scale -gndc_factor $fast_scale
 write_spef $build_dir/11_final_fast.spef

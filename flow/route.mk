@@ -25,7 +25,7 @@ gds: $(FINAL_GDS)
 $(flow_build)/7_cts.odb: $(PLACED_ODB) $(call content,cts,flow/cts.tcl flow/corners.tcl $(route_constraints))
 	$(call run_route_stage,cts,cts)
 
-# the output delays and the shift repair each need a session of one corner
+# the output delays and the shift and capture repairs each need a session of one corner
 $(flow_build)/8_repair.odb: $(flow_build)/7_cts.odb \
   $(call content,repair,flow/output_delay.tcl flow/repair_timing.tcl flow/repair_shift.tcl flow/corners.tcl $(shift_constraints) $(capture_constraints))
 	$(call run_route_stage,output_delay,output_delay)
