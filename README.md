@@ -24,8 +24,8 @@ record are open. LVS passes on eco-1's GDS. Its DRC is clean on every rule, fill
 9,976 metal filler shapes off the 5 nm grid, which the project's fill places where it leaves the fill origin to
 KLayout; on route-3's GDS, with the kit's fill, DRC had failed on density only. The project's
 own checks pass on route-5's final netlist and database. Every open item stands in `signoff/pending` with its
-figure. `make signoff` at the head commit runs the later flow of route-8, which times every stage at sign-off's
-corner RC. On route-8's database sign-off met setup, hold and clock slew in every mode and cut the slow-corner
+figure. `make signoff` at the head commit runs the later flow of route-8 (commit 5181111 with a9e3fd0's finish
+and ECO), which times every stage at sign-off's corner RC. On route-8's database sign-off met setup, hold and clock slew in every mode and cut the slow-corner
 slew misses to 29 and the capacitance misses to 24 (the outputs of modem state word 0); the function and logic
 checks and the own scripts pass on it as on eco-1, and its GDS and decks were not run. The CI script passed in
 a fresh clone of commit f049781.
@@ -79,6 +79,8 @@ Known weaknesses that are not failing items:
   see an uncontrolled phase.
 - The west and east VDD pads reach the core ring over about 16 um of the pad ring's own rail, not a strap of their
   own.
+- The project's fill leaves TopMetal1 and TopMetal2 alone, so TopMetal2 stands at 25.22% against its 25% minimum,
+  and the worst Metal1 window, over the west frame-buffer column, is 26.3% against 25% (eco-1, 1418aee).
 - The kit's DRC marks 867 recommended-rule markers (Pad.fR, metal exit length) where each bond pad meets its I/O
   cell; sign-off does not count them, since they lie inside the pad cells.
 
