@@ -96,3 +96,14 @@ max = 3328
 [[goal]]
 figure = "bench_latency_ns"
 max = 19990
+
+# outline fixed at RTL freeze: core 1,694.88 by 2,256.66 um at 53% utilization, die 2,455.20 by 3,020.22 um
+[[goal]]
+figure = "core_area_um2"
+min = 3824500
+max = 3825000
+
+[[goal]]
+figure = "die_area_um2"
+min = 7415000
+max = 7415500
