@@ -644,6 +644,8 @@ with each flop at the area of its scan twin. Its 11,278 scan flops and other cel
 than the estimate. With the 15% allowance and the macros' 865,669 um2, the core at 53% utilization is 3.82 mm2,
 1,694.88 um wide and 2,256.66 um high, keeping the estimate's aspect ratio. The die is 2,455.20 by 3,020.22 um,
 because the bond pads (70 um) and the seal ring offset (70 um) lie outside the 180 um pad cells on every side.
+The limits hold this outline as the goals core_area_um2 (3,824,500 to 3,825,000 um2) and die_area_um2
+(7,415,000 to 7,415,500 um2).
 Placed, the cells and macros take 1,911,324 um2, 50.0% of the core (run route-5). The clock tree, hold buffers
 and repair bring this to the figure that the README gives for the routed chip, still under 53%.
 
@@ -754,6 +756,12 @@ figures above.
 
 The self-checking testbench is written from this specification and the interface specification. Its runs are
 workload (sustained full load, printing ``FIGURE interval_cycles`` and ``FIGURE latency_ns``), new_owner,
-single_interval, frame_changes, spi_traffic, spi_reset, state_contention, resets and bist. Scan shift is simulated
-through every chain on the final netlist. None of the testbench runs or layout stages has run yet, and
+single_interval, frame_changes, spi_traffic, spi_reset, state_contention, resets and bist. Every run passes on the
+RTL and on the final netlist of the routed chip, and the README gives the run and commit of each result.
 *scdma_demod design review* lists which run covers each finding.
+
+On the final netlist and database the project's own scripts simulate scan shift through every chain with no
+macro clocked, run the memory BIST with an injected stuck-at cell, check that the control outputs are known after
+reset in four-state simulation, and measure the shift group shares, chain lengths, hold-buffer area,
+utilization, clock tree and the static IR drop of both workloads. Everything else is judged by the sign-off
+command.
