@@ -1,0 +1,853 @@
+=======================
+scdma_demod integration
+=======================
+
+scdma_demod is one flat die of 2,455.20 by 3,020.22 um in IHP SG13G2. Its core runs at 1.2 V from six VDD and
+six VSS pads, and its pad ring at 3.3 V from four IOVDD and four IOVSS pads. Samples from the tuner enter on the
+west edge and decisions leave to the MAC on the east edge. The host's SPI port is on the south edge, and the core
+clock, reset and test controls enter on the north edge. The function behind the ports is given in *scdma_demod
+specification*, and the ports, frames and registers in *scdma_demod interface*.
+
+The chip is not signed off. Every figure names its run. Run route-8 is the flow of commit 5181111 with the
+finish and ECO stages of a9e3fd0, and its final database is the newest. Run eco-1 is route-5's routed database
+(commit 603e206) taken through the finish, ECO and GDS stages of commit 1418aee. Figures marked as measured on
+route-8 were taken from route-8's final database for this manual, as described under Clock insertion, and the
+final run's figures replace them.
+
+
+Pad ring
+========
+
+The pad cells are 80 um wide and 180 um deep. A 70 um bond pad stands outside each cell, and the seal ring
+outside the bond pads. The tables give each pad's centre along its side in um from the die's south-west corner,
+as y on the west and east sides and as x on the north and south sides, read from route-8's placed database. The
+west and east pads share one grid of 83 um slots, so bit k of ``adc_data`` and bit k of ``out_data`` (the scan
+input and output of chain k) stand level. The east side leaves slots 1, 2 and 23 to 25 empty.
+
+The chip keeps the board pinout of the part it replaces. The signals of each side and their order below are
+that pinout, and a change to them is a board change.
+
+West side, south to north (tuner):
+
+====  ===========  ========================  ============  ======  =====================  =====
+slot  centre (um)  pad instance              signal        dir     pad cell               drive
+====  ===========  ========================  ============  ======  =====================  =====
+1     431          ``u_pad_adc_sync``        adc_sync      in      ``sg13g2_IOPadIn``
+2     514          ``u_pad_adc_frame``       adc_frame     in      ``sg13g2_IOPadIn``
+3     597          ``u_pad_vss_west``        VSS           supply  ``sg13g2_IOPadVss``
+4     680          ``u_pad_vdd_west``        VDD           supply  ``sg13g2_IOPadVdd``
+5     763          ``g_adc_data[0].u_pad``   adc_data[0]   in      ``sg13g2_IOPadIn``
+6     846          ``g_adc_data[1].u_pad``   adc_data[1]   in      ``sg13g2_IOPadIn``
+7     929          ``g_adc_data[2].u_pad``   adc_data[2]   in      ``sg13g2_IOPadIn``
+8     1,012        ``g_adc_data[3].u_pad``   adc_data[3]   in      ``sg13g2_IOPadIn``
+9     1,095        ``g_adc_data[4].u_pad``   adc_data[4]   in      ``sg13g2_IOPadIn``
+10    1,178        ``g_adc_data[5].u_pad``   adc_data[5]   in      ``sg13g2_IOPadIn``
+11    1,261        ``g_adc_data[6].u_pad``   adc_data[6]   in      ``sg13g2_IOPadIn``
+12    1,344        ``g_adc_data[7].u_pad``   adc_data[7]   in      ``sg13g2_IOPadIn``
+13    1,427        ``g_adc_data[8].u_pad``   adc_data[8]   in      ``sg13g2_IOPadIn``
+14    1,510        ``g_adc_data[9].u_pad``   adc_data[9]   in      ``sg13g2_IOPadIn``
+15    1,593        ``u_pad_adc_clk``         adc_clk       in      ``sg13g2_IOPadIn``
+16    1,676        ``g_adc_data[10].u_pad``  adc_data[10]  in      ``sg13g2_IOPadIn``
+17    1,759        ``g_adc_data[11].u_pad``  adc_data[11]  in      ``sg13g2_IOPadIn``
+18    1,842        ``g_adc_data[12].u_pad``  adc_data[12]  in      ``sg13g2_IOPadIn``
+19    1,925        ``g_adc_data[13].u_pad``  adc_data[13]  in      ``sg13g2_IOPadIn``
+20    2,008        ``g_adc_data[14].u_pad``  adc_data[14]  in      ``sg13g2_IOPadIn``
+21    2,091        ``g_adc_data[15].u_pad``  adc_data[15]  in      ``sg13g2_IOPadIn``
+22    2,174        ``g_adc_data[16].u_pad``  adc_data[16]  in      ``sg13g2_IOPadIn``
+23    2,257        ``g_adc_data[17].u_pad``  adc_data[17]  in      ``sg13g2_IOPadIn``
+24    2,340        ``g_adc_data[18].u_pad``  adc_data[18]  in      ``sg13g2_IOPadIn``
+25    2,423        ``g_adc_data[19].u_pad``  adc_data[19]  in      ``sg13g2_IOPadIn``
+26    2,506        ``u_pad_iovdd_west``      IOVDD         supply  ``sg13g2_IOPadIOVdd``
+27    2,589        ``u_pad_iovss_west``      IOVSS         supply  ``sg13g2_IOPadIOVss``
+====  ===========  ========================  ============  ======  =====================  =====
+
+East side, south to north (MAC):
+
+====  ===========  ========================  ============  ======  =======================  =====
+slot  centre (um)  pad instance              signal        dir     pad cell                 drive
+====  ===========  ========================  ============  ======  =======================  =====
+3     597          ``u_pad_vss_east``        VSS           supply  ``sg13g2_IOPadVss``
+4     680          ``u_pad_vdd_east``        VDD           supply  ``sg13g2_IOPadVdd``
+5     763          ``g_out_data[0].u_pad``   out_data[0]   out     ``sg13g2_IOPadOut16mA``  16 mA
+6     846          ``g_out_data[1].u_pad``   out_data[1]   out     ``sg13g2_IOPadOut16mA``  16 mA
+7     929          ``g_out_data[2].u_pad``   out_data[2]   out     ``sg13g2_IOPadOut16mA``  16 mA
+8     1,012        ``g_out_data[3].u_pad``   out_data[3]   out     ``sg13g2_IOPadOut16mA``  16 mA
+9     1,095        ``g_out_data[4].u_pad``   out_data[4]   out     ``sg13g2_IOPadOut16mA``  16 mA
+10    1,178        ``g_out_data[5].u_pad``   out_data[5]   out     ``sg13g2_IOPadOut16mA``  16 mA
+11    1,261        ``g_out_data[6].u_pad``   out_data[6]   out     ``sg13g2_IOPadOut16mA``  16 mA
+12    1,344        ``g_out_data[7].u_pad``   out_data[7]   out     ``sg13g2_IOPadOut16mA``  16 mA
+13    1,427        ``g_out_data[8].u_pad``   out_data[8]   out     ``sg13g2_IOPadOut16mA``  16 mA
+14    1,510        ``g_out_data[9].u_pad``   out_data[9]   out     ``sg13g2_IOPadOut16mA``  16 mA
+15    1,593        ``u_pad_out_clk``         out_clk       out     ``sg13g2_IOPadOut16mA``  16 mA
+16    1,676        ``g_out_data[10].u_pad``  out_data[10]  out     ``sg13g2_IOPadOut16mA``  16 mA
+17    1,759        ``g_out_data[11].u_pad``  out_data[11]  out     ``sg13g2_IOPadOut16mA``  16 mA
+18    1,842        ``g_out_data[12].u_pad``  out_data[12]  out     ``sg13g2_IOPadOut16mA``  16 mA
+19    1,925        ``g_out_data[13].u_pad``  out_data[13]  out     ``sg13g2_IOPadOut16mA``  16 mA
+20    2,008        ``g_out_data[14].u_pad``  out_data[14]  out     ``sg13g2_IOPadOut16mA``  16 mA
+21    2,091        ``g_out_data[15].u_pad``  out_data[15]  out     ``sg13g2_IOPadOut16mA``  16 mA
+22    2,174        ``u_pad_out_valid``       out_valid     out     ``sg13g2_IOPadOut16mA``  16 mA
+26    2,506        ``u_pad_iovdd_east``      IOVDD         supply  ``sg13g2_IOPadIOVdd``
+27    2,589        ``u_pad_iovss_east``      IOVSS         supply  ``sg13g2_IOPadIOVss``
+====  ===========  ========================  ============  ======  =======================  =====
+
+North side, west to east (clock, reset and test):
+
+====  ===========  =====================  ============  ======  =====================  =====
+slot  centre (um)  pad instance           signal        dir     pad cell               drive
+====  ===========  =====================  ============  ======  =====================  =====
+1     502          ``u_pad_test_mode_0``  test_mode[0]  in      ``sg13g2_IOPadIn``
+2     629          ``u_pad_test_mode_1``  test_mode[1]  in      ``sg13g2_IOPadIn``
+3     756          ``u_pad_vdd_north_0``  VDD           supply  ``sg13g2_IOPadVdd``
+4     883          ``u_pad_vss_north_0``  VSS           supply  ``sg13g2_IOPadVss``
+5     1,137        ``u_pad_core_clk``     core_clk      in      ``sg13g2_IOPadIn``
+6     1,264        ``u_pad_rst_n``        rst_n         in      ``sg13g2_IOPadIn``
+7     1,391        ``u_pad_test_se``      test_se       in      ``sg13g2_IOPadIn``
+8     1,572        ``u_pad_vdd_north_1``  VDD           supply  ``sg13g2_IOPadVdd``
+9     1,700        ``u_pad_vss_north_1``  VSS           supply  ``sg13g2_IOPadVss``
+10    1,881        ``u_pad_iovdd_north``  IOVDD         supply  ``sg13g2_IOPadIOVdd``
+11    2,008        ``u_pad_iovss_north``  IOVSS         supply  ``sg13g2_IOPadIOVss``
+====  ===========  =====================  ============  ======  =====================  =====
+
+South side, west to east (host):
+
+====  ===========  =====================  ========  ======  =======================  =====
+slot  centre (um)  pad instance           signal    dir     pad cell                 drive
+====  ===========  =====================  ========  ======  =======================  =====
+1     447          ``u_pad_iovdd_south``  IOVDD     supply  ``sg13g2_IOPadIOVdd``
+2     574          ``u_pad_iovss_south``  IOVSS     supply  ``sg13g2_IOPadIOVss``
+3     756          ``u_pad_vdd_south_0``  VDD       supply  ``sg13g2_IOPadVdd``
+4     883          ``u_pad_vss_south_0``  VSS       supply  ``sg13g2_IOPadVss``
+5     1,191        ``u_pad_spi_sclk``     spi_sclk  in      ``sg13g2_IOPadIn``
+6     1,318        ``u_pad_spi_cs_n``     spi_cs_n  in      ``sg13g2_IOPadIn``
+7     1,445        ``u_pad_spi_mosi``     spi_mosi  in      ``sg13g2_IOPadIn``
+8     1,572        ``u_pad_spi_miso``     spi_miso  out     ``sg13g2_IOPadOut16mA``  16 mA
+9     1,754        ``u_pad_vdd_south_1``  VDD       supply  ``sg13g2_IOPadVdd``
+10    1,881        ``u_pad_vss_south_1``  VSS       supply  ``sg13g2_IOPadVss``
+====  ===========  =====================  ========  ======  =======================  =====
+
+Every gap between pads holds filler cells, and a corner cell (``sg13g2_Corner``) closes each corner. The pad
+ring's own rails run through all cells by abutment.
+
+.. list-table:: Pad cells (kit I/O Liberty)
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - cell
+     - count
+     - figures for the board
+   * - ``sg13g2_IOPadIn``
+     - 31
+     - Pad pin 0.22 pF and at most 3.5 ns of input transition, at every corner.
+   * - ``sg13g2_IOPadOut16mA``
+     - 19
+     - 16 mA drive. The 10 pF board load lies over the pad's capacitance limit and inside its delay tables
+       (see Output pads at 10 pF).
+   * - ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``
+     - 6, 6
+     - Core supply.
+   * - ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``
+     - 4, 4
+     - Pad ring supply.
+
+.. list-table:: Supplies
+   :header-rows: 1
+   :widths: 10 22 22 46
+
+   * - net
+     - pads
+     - voltage (kit corners)
+     - connection
+   * - VDD
+     - north 2, south 2, west 1, east 1
+     - 1.2 V (1.08 to 1.32 V)
+     - Core ring on TopMetal1 and TopMetal2. Each north and south pad has a 20 um strap of its own to the ring.
+       The west and east pads reach the ring through the ring's pad connection.
+   * - VSS
+     - north 2, south 2, west 1, east 1
+     - 0 V
+     - As VDD.
+   * - IOVDD
+     - one per side
+     - 3.3 V (3.0 to 3.6 V)
+     - Pad ring rails.
+   * - IOVSS
+     - one per side
+     - 0 V
+     - Pad ring rails.
+
+
+Clocks
+======
+
+.. list-table:: Clocks at the pins
+   :header-rows: 1
+   :widths: 16 14 22 48
+
+   * - clock
+     - pad
+     - frequency
+     - source and use
+   * - ``core_clk``
+     - north 5
+     - 133.12 MHz
+     - From the board. Core clock in func and bist. The tester drives it at 100 MHz in shift and 25 MHz in
+       capture.
+   * - ``adc_clk``
+     - west 15
+     - 81.92 MHz
+     - From the tuner with the samples. Asynchronous to ``core_clk``. Replaced by ``core_clk`` in scan.
+   * - ``spi_sclk``
+     - south 5
+     - at most 20 MHz
+     - From the host, idle low and running only while ``spi_cs_n`` is low. Asynchronous to ``core_clk``.
+       Replaced by ``core_clk`` in scan.
+   * - ``out_clk``
+     - east 15
+     - 66.56 MHz
+     - ``core_clk`` divided by two, forwarded to the MAC with the decisions. In func and bist it is held low
+       while ``rst_n`` is low. In scan it carries ``core_clk`` itself.
+
+Inside the chip the divide-by-two register makes ``core_clk_div2``, which clocks the output registers at the east
+pads and is forwarded as ``out_clk``. In shift, four group clock gates make ``shift_clk0`` to ``shift_clk3`` from
+the tester clock (see Scan). The clock structure is given in *scdma_demod specification*, section Clocks.
+
+Clock insertion
+---------------
+
+The insertion delays below were measured on route-8's final database with OpenSTA (OpenROAD), one corner per
+session, with the kit's Liberty for that corner (standard cells, I/O cells and SRAMs), the func constraints,
+propagated clocks and the finish stage's extracted parasitics scaled as sign-off scales them
+(``11_final_slow.spef``, ``11_final_fast.spef``). Figures are the rising arrival at the register clock pins, from
+the clock at the pad cell's pad pin, with the 5% derates of the constraints removed. The input is driven as the
+constraints drive it (``sg13g2_buf_4``).
+
+The parasitics were written before the ECO. The drivers that they leave without parasitics are the ports and the
+output pads, which reach their pins without routed wire, the clock tree's 233 dummy loads and the four hold
+buffers that the ECO added. Seven nets are partly annotated, namely the inputs of those buffers and three address
+nets with antenna diodes. None of them lies on a clock or port path measured here.
+
+.. list-table:: Clock insertion, measured on route-8 (ns)
+   :header-rows: 1
+   :widths: 14 42 10 17 17
+
+   * - clock
+     - to
+     - pins
+     - slow (1.08 V, 125 C)
+     - fast (1.32 V, -40 C)
+   * - core_clk
+     - through the pad cell (pad to core side)
+     - 1
+     - 0.197
+     - 0.068
+   * - core_clk
+     - divide-by-two register and shift phase counter (raw clock)
+     - 3
+     - 0.82
+     - 0.35
+   * - core_clk
+     - SRAM clock pins
+     - 14
+     - 1.718 to 1.894
+     - 0.748 to 0.854
+   * - core_clk
+     - flops behind the group and unit clock gates
+     - 10,990
+     - 2.441 to 3.075, mean 2.627
+     - 1.051 to 1.392, mean 1.135
+   * - core_clk_div2
+     - output registers at the east pads (from ``core_clk``)
+     - 17
+     - 2.850 to 2.858
+     - 1.100 to 1.104
+   * - adc_clk
+     - through the pad cell
+     - 1
+     - 0.221
+     - 0.071
+   * - adc_clk
+     - input registers at the west pads
+     - 22
+     - 1.714 to 1.740
+     - 0.698 to 0.728
+   * - adc_clk
+     - every flop on ``adc_clk``
+     - 209
+     - 1.415 to 1.746
+     - 0.576 to 0.729
+   * - spi_sclk
+     - through the pad cell
+     - 1
+     - 0.264
+     - 0.082
+   * - spi_sclk
+     - every flop on ``spi_sclk``
+     - 62
+     - 1.645 to 1.678
+     - 0.682 to 0.701
+
+The SRAM clock pins lead the flops by about 0.84 ns at the slow corner, as planned for the read path. The 11,278
+scan flops are the 10,990 on ``core_clk`` gates together with the flops on ``adc_clk``, ``spi_sclk`` and
+``core_clk_div2``.
+
+Forwarded out_clk
+-----------------
+
+The output registers launch ``out_data`` and ``out_valid`` on the rising edge of ``core_clk_div2``, and the same
+edge leaves on ``out_clk``. The data paths carry planned delay so that the data change well after the rising
+``out_clk`` at the MAC, which takes them on the next rising edge with 6.8 ns of setup and 1.0 ns of hold into
+10 pF. The data must therefore change between 1.0 ns and 8.224 ns after ``out_clk`` rises at the pins.
+
+.. list-table:: out_clk and the decisions at the pins, route-8 (ns)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - slow
+     - fast
+   * - ``out_clk`` rising after ``core_clk`` rising at the pins, measured
+     - 6.87 to 6.97
+     - 2.77 to 2.81
+   * - ``out_clk`` high time of its 15.024 ns period, measured
+     - 6.74
+     - 7.04
+   * - ``out_clk`` transition at the pin, rising and falling, measured
+     - 3.75 and 3.55
+     - 1.73 and 1.61
+   * - ``out_data`` and ``out_valid`` change after ``out_clk`` rising at the pins, measured
+     - 4.69 to 5.75
+     - 1.77 to 2.41
+   * - setup slack at the MAC, with 5% derates and 225 ps uncertainty, measured
+     - +1.558 (``out_valid``)
+     - +5.301 (``out_data[8]``)
+   * - hold slack at the MAC, with 5% derates and 50 ps uncertainty, measured
+     - +2.989 (``out_data[6]``)
+     - +0.455 (``out_data[9]``)
+   * - the same slacks from sign-off on route-8
+     - setup +1.558, hold +2.989
+     - setup +5.297, hold +0.454
+
+The arrivals and transitions are nominal (derates removed) and the slacks use the constraints as written. The
+hold margin at the fast corner is the tight one. It rests on the planned delay of the data paths and on the
+16 mA pad falling faster than it rises.
+
+Output pads at 10 pF
+--------------------
+
+Every output uses ``sg13g2_IOPadOut16mA`` into the board's 10 pF. The kit's Liberty limits the pad pin to far
+less (2.10 pF at the slow corner), but its delay and transition tables reach from 1 to 15 pF of load and from
+0.02 to 2.5 ns of input transition. At 10 pF the timer therefore reads the tables rather than extrapolating
+them, and sign-off holds these pad pins to the tables' range instead of the capacitance limit. The core side of
+the pads (``c2p``) sees 0.35 to 0.64 ns of transition on the data and ``spi_miso`` and 1.25 ns on ``out_clk`` at
+the slow corner (measured on route-8), within its limit of 2.5 ns. The pad pin has no transition limit of its
+own, so the library's default of 1.2 ns applies to it, and the edge into 10 pF is slower than that at every
+corner. The MAC and the host must accept edges of up to 3.75 ns (10% to 90%).
+
+.. list-table:: Kit I/O Liberty at 10 pF and 0.33 ns input transition (ns)
+   :header-rows: 1
+   :widths: 18 22 20 20 20
+
+   * - corner
+     - pad
+     - capacitance limit (pF)
+     - delay, rise and fall
+     - transition, rise and fall
+   * - slow
+     - 16 mA
+     - 2.10
+     - 4.36 and 4.06
+     - 3.75 and 3.55
+   * - slow
+     - 30 mA
+     - 2.63
+     - 4.21 and 3.92
+     - 2.44 and 2.54
+   * - typical
+     - 16 mA
+     - 4.21
+     - 2.71 and 2.29
+     - 2.45 and 2.26
+   * - typical
+     - 30 mA
+     - 4.53
+     - 2.64 and 2.22
+     - 1.62 and 1.67
+   * - fast
+     - 16 mA
+     - 6.50
+     - 1.94 and 1.52
+     - 1.73 and 1.61
+   * - fast
+     - 30 mA
+     - 9.69
+     - 1.92 and 1.48
+     - 1.18 and 1.22
+
+The 30 mA pad's tables reach from 2 to 30 pF. It would also stand over its capacitance limit at 10 pF at every
+corner. It would give faster edges, but hardly less delay, and the timing at the MAC is met with the 16 mA pad.
+
+Port timing
+-----------
+
+.. list-table:: Worst slack at the signal pins, measured on route-8 with the func constraints (ns)
+   :header-rows: 1
+   :widths: 22 34 22 22
+
+   * - pins
+     - budget at the pins
+     - setup, slow
+     - hold, fast
+   * - ``adc_data``, ``adc_sync``, ``adc_frame``
+     - arrive 1.0 to 5.5 ns after ``adc_clk`` rises
+     - +4.150 (``adc_data[10]``)
+     - +0.969 (``adc_data[2]``)
+   * - ``spi_mosi``, ``spi_cs_n``
+     - 22 ns of the 50 ns period, 1.0 ns hold
+     - +25.270 (``spi_cs_n``)
+     - +0.832 (``spi_mosi``)
+   * - ``spi_miso``
+     - 22 ns, 10 pF
+     - +19.172
+     - +1.631
+   * - ``out_data``, ``out_valid``
+     - 6.8 ns setup and 1.0 ns hold at the MAC, 10 pF
+     - +1.558 (``out_valid``)
+     - +0.455 (``out_data[9]``)
+
+``rst_n`` is bounded to one core period (7.512 ns) inside the chip in func and bist and to 40 ns in scan, and
+``test_mode`` and ``test_se`` are static in each mode.
+
+
+Resets and start-up
+===================
+
+The chip reset is ``rst_n``, active low. It asserts every reset at once, and a synchronizer on the clock of each
+domain releases it there. The SPI shifter is the exception. It is held in reset by ``rst_n`` low or ``spi_cs_n``
+high, without a synchronizer, and leaves reset when ``spi_cs_n`` falls while ``spi_sclk`` idles. What each reset
+does is given in *scdma_demod specification*, section Resets, and its effect in mid-traffic in *scdma_demod
+interface*, section Resets in mid-traffic.
+
+.. list-table:: Start-up
+   :header-rows: 1
+   :widths: 6 94
+
+   * - step
+     - action
+   * - 1
+     - With VDD and IOVDD applied, hold ``rst_n`` low, ``spi_cs_n`` high, ``spi_sclk`` low, ``test_se`` low
+       and ``test_mode`` at 00. ``out_clk``, ``out_valid`` and ``spi_miso`` stay low while ``rst_n`` is low. The
+       testbench holds ``rst_n`` low for 100 ns.
+   * - 2
+     - Run ``core_clk`` and ``adc_clk``, then raise ``rst_n`` with ``spi_cs_n`` still high. The core leaves
+       reset within three rising ``core_clk`` edges and capture within three rising ``adc_clk`` edges.
+   * - 3
+     - Begin the first SPI frame at least 50 ns after ``rst_n`` rises, with at least 50 ns from ``spi_cs_n``
+       falling to the first rising ``spi_sclk`` edge.
+   * - 4
+     - Write the coefficients (state word 0) of every modem to be allocated, since SRAM contents are undefined
+       after power-up. Fill the next map bank, set HOP_SEED and FRAME_LENGTH and write COMMIT, as in
+       *scdma_demod interface*, section Host procedures.
+   * - 5
+     - Start the tuner's first interval with ``adc_sync`` and ``adc_frame`` high, on the fourth rising
+       ``adc_clk`` edge after ``rst_n`` rises or later. Capture ignores samples until then.
+
+A datapath reset (CONTROL = 1, then 0) may be issued at any time. A capture reset (CONTROL = 2, then 0) may be
+issued only after the last word of any interval in decode has left, because capture restarts at frame-buffer
+half 0 and could overwrite chips that the decode has not yet read.
+
+
+Host interface
+==============
+
+The host reaches the chip through an SPI mode 0 slave. Frame formats and bit timing are given in *scdma_demod
+interface*, section SPI frames.
+
+.. list-table:: SPI rules
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - rule
+     - value
+     - reason
+   * - ``spi_sclk`` frequency
+     - at most 20 MHz
+     - The ports are timed at a 50 ns period with 22 ns budgets. The read holding register crosses into the
+       transmit shifter without a synchronizer. The core loads it a few core cycles after the eighth rising edge,
+       and the shifter takes it on the sixteenth, eight turnaround clocks (400 ns at 20 MHz) later.
+   * - ``spi_cs_n`` while ``rst_n`` rises
+     - high
+     - The shifter and the frame registers leave reset while ``spi_sclk`` is idle only if no frame is open.
+   * - ``spi_cs_n`` falling to the first rising ``spi_sclk``
+     - at least 50 ns
+     - Release of the shifter's reset, timed as recovery on ``spi_sclk``.
+   * - ``spi_cs_n`` high between frames
+     - at least 200 ns
+     - *scdma_demod interface*, section SPI frames.
+   * - load on ``spi_miso``
+     - 10 pF
+     - Budget of the constraints.
+   * - capture reset (CONTROL[1])
+     - after the last word of any interval in decode
+     - Capture restarts at frame-buffer half 0.
+
+Every register is 16 bits, reset by ``rst_n`` only. A read returns the register as the core copies it a few core
+cycles after the eighth rising ``spi_sclk`` edge of the frame. The meaning of each bit and the access rules are
+given in *scdma_demod interface*, section Registers.
+
+.. list-table:: Registers and what a read returns
+   :header-rows: 1
+   :widths: 14 22 12 40 12
+
+   * - address
+     - name
+     - access
+     - a read returns
+     - reset
+   * - 0x00
+     - ID
+     - R
+     - 0x5CD0
+     - constant
+   * - 0x01
+     - CONTROL
+     - RW
+     - [1] capture reset, [0] datapath reset, as written
+     - 0
+   * - 0x02
+     - STATUS
+     - R, [3] W1C
+     - [5] BIST fail of any macro, [4] BIST done, [3] access error, [2] access read data ready, [1] access busy,
+       [0] commit pending
+     - 0
+   * - 0x03
+     - FRAME_LENGTH
+     - RW
+     - [7:0] as written
+     - 8
+   * - 0x04
+     - HOP_SEED
+     - RW
+     - [6:0] as written
+     - 0
+   * - 0x05
+     - COMMIT
+     - W
+     - 0
+     -
+   * - 0x06
+     - ACCESS_ADDRESS
+     - RW
+     - [9:0] as written, with [8:0] advanced by each accepted MAP_WRITE
+     - 0
+   * - 0x07
+     - ACCESS_CONTROL
+     - W
+     - 0
+     -
+   * - 0x08 to 0x0B
+     - ACCESS_DATA0 to ACCESS_DATA3
+     - RW
+     - bits [15:0] to [63:48] of the access data, as written or as loaded by a map or state read
+     - 0
+   * - 0x0C
+     - MAP_WRITE
+     - W
+     - 0
+     -
+   * - 0x0D to 0x7F
+     - none
+     -
+     - 0
+     -
+
+Bits not named read as 0.
+
+
+Test
+====
+
+.. list-table:: Modes and pin settings
+   :header-rows: 1
+   :widths: 11 12 10 22 45
+
+   * - mode
+     - test_mode
+     - test_se
+     - core_clk
+     - other pins
+   * - func
+     - 00
+     - low
+     - 133.12 MHz
+     - Tuner on the west pins, host on the south pins, decisions on the east pins. ``test_mode`` 11 acts as 00.
+   * - shift
+     - 01
+     - high
+     - 100 MHz tester clock
+     - ``rst_n`` high. Scan inputs on ``adc_data[15:0]``, scan outputs on ``out_data[15:0]``. ``out_clk``
+       carries ``core_clk``.
+   * - capture
+     - 01
+     - low
+     - 25 MHz (40 ns)
+     - ``rst_n`` high. Every input is held at the pattern's value.
+   * - bist
+     - 10
+     - low
+     - 133.12 MHz
+     - ``rst_n`` pulsed low to start. ``spi_cs_n`` high. Result on ``out_valid`` and ``out_data``.
+
+``test_se`` must be low in func and bist. It drives the scan enable of all 11,278 scan flops directly through
+buffers, so a high ``test_se`` shifts the chains in any mode. *scdma_demod interface* (section Ports) calls it
+ignored outside scan and *scdma_demod specification* (section Clocks) lets it take any value in func and bist,
+which the netlist does not bear out. Sign-off times func and bist with ``test_se`` low.
+
+Scan
+----
+
+Full scan has 16 chains through 11,278 flops. Chain k (0 to 15) begins at the input register of ``adc_data[k]``
+and ends at the output register of ``out_data[k]``. The chain file of route-8 (``chains.txt`` of the flow) lists
+each chain's flops in order with their shift group.
+
+.. list-table:: Chains, route-8
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - chains
+     - scan input
+     - scan output
+     - flops
+   * - 0 and 8
+     - ``adc_data[k]``
+     - ``out_data[k]``
+     - 704
+   * - 1 to 7 and 9 to 15
+     - ``adc_data[k]``
+     - ``out_data[k]``
+     - 705
+
+The scan flops fall into four groups, which are vertical strips of the core. Every flop's clock passes the gate
+of its group. In shift a two-bit phase counter on the raw tester clock opens one group gate per tester cycle,
+east group first, so each group shifts at 25 MHz and the groups' edges are 10 ns apart. A chain crosses only from
+group g to group g + 1, which shifts one tester cycle earlier, so no lockup latch is needed.
+
+.. list-table:: Shift groups, route-8
+   :header-rows: 1
+   :widths: 10 26 12 28 24
+
+   * - group
+     - strip (x of the flops, um)
+     - flops
+     - pulses on tester cycle of each step
+     - timing clock
+   * - 3
+     - 1,606 to 2,067 (east)
+     - 2,820
+     - 1st (0 ns)
+     - ``shift_clk3``
+   * - 2
+     - 1,362 to 1,606
+     - 2,819
+     - 2nd (10 ns)
+     - ``shift_clk2``
+   * - 1
+     - 925 to 1,366
+     - 2,820
+     - 3rd (20 ns)
+     - ``shift_clk1``
+   * - 0
+     - 389 to 925 (west)
+     - 2,819
+     - 4th (30 ns)
+     - ``shift_clk0``
+
+A step of four tester cycles shifts every chain by one bit, so a load or unload of 705 bits takes 2,820 tester
+cycles (28.2 us at 100 MHz). The chains of 704 flops take one padding bit first in each load and give one extra
+bit last in each unload. The scan input registers are in group 0 and the scan output registers in group 3. A scan
+input changes between 1.0 and 5.5 ns after the rising ``core_clk`` edge of the fourth cycle of a step (the edge of
+group 0), and the same edge of the next step takes it. A scan output is valid from 6.8 ns before the rising edge
+of the first cycle of the next step to 1.0 ns after it, so the tester strobes it just before that edge.
+
+In capture (``test_se`` low) the phase counter is held at group 3 and every group gate is open, so all groups
+capture on each rising ``core_clk`` edge at 25 MHz. ``adc_clk``, ``spi_sclk`` and ``core_clk_div2`` are replaced
+by ``core_clk``, and every reset pin of the core is ``rst_n`` itself. The SRAM clocks run in capture and stop in
+shift, so the macros are written and read by a capture edge but keep their contents through a load. The macros
+are not in the chains, and their contents are undefined after power-up. The scan simulation therefore fills them
+with known data, and a pattern set must model them or mask the registers that take their read data.
+
+The divide-by-two register and the two bits of the phase counter are the only flops outside the chains. Both are
+reset by ``rst_n`` (the divider to 0, the counter to group 3) and clocked by every rising ``core_clk`` edge. The
+divider therefore holds the parity of the number of rising ``core_clk`` edges since ``rst_n`` rose. Every load
+is a multiple of four edges, so the divider's phase at a capture edge is the parity of the edges between
+``rst_n`` rising and the first load plus the number of capture pulses already applied. The output port pops its
+FIFO and loads its holding register only in a cycle where the divider is 1, so a pattern generator must model the
+divider as a toggle flop of known phase. In the scan simulation two edges pass between ``rst_n`` rising and the
+first load, so its three capture edges (one capture, then two) see the phases 0, 1 and 0.
+
+.. list-table:: Scan procedure, as the scan simulation applies it
+   :header-rows: 1
+   :widths: 6 94
+
+   * - step
+     - action
+   * - 1
+     - Set ``test_mode`` to 01 and ``test_se`` low, hold ``adc_clk`` and ``spi_sclk`` low and ``spi_cs_n`` high.
+       Hold ``rst_n`` low for four tester cycles of ``core_clk``, raise it, and give two more cycles.
+   * - 2
+     - Raise ``test_se`` while ``core_clk`` is low, at least 5 ns before the next rising edge. Shift 705 steps of
+       four cycles, loading ``adc_data[15:0]`` and strobing ``out_data[15:0]`` once a step.
+   * - 3
+     - Lower ``test_se`` while ``core_clk`` is low, at least 20 ns before the capture edge. Give one or more
+       capture pulses at a 40 ns period.
+   * - 4
+     - Repeat from step 2, unloading the capture while the next pattern loads. Keep ``rst_n`` high throughout.
+
+``test_se`` is held constant in each mode's timing, so the change between shift and capture is not timed. On
+route-8's final netlist the scan simulation compared 135,336 bits over five loads, four unloads and three capture
+edges with no mismatch, and counted no SRAM clock edge in shift.
+
+Memory BIST
+-----------
+
+Memory BIST runs March C- over all 14 macros in parallel at the core clock, once after each release of the
+configuration reset in bist mode. The algorithm is given in *scdma_demod specification*, section Memory BIST.
+
+.. list-table:: BIST procedure
+   :header-rows: 1
+   :widths: 6 94
+
+   * - step
+     - action
+   * - 1
+     - Set ``test_mode`` to 10 and ``test_se`` low, keep ``spi_cs_n`` high and run ``core_clk`` at 133.12 MHz.
+   * - 2
+     - Pulse ``rst_n`` low. The BIST starts when the core leaves reset.
+   * - 3
+     - Wait for ``out_valid`` high. On route-8's final netlist done came within 2,569 core cycles (19.3 us)
+       after ``rst_n`` rose.
+   * - 4
+     - Read the result word on ``out_data``, or STATUS[4] (done) and STATUS[5] (any fail) over SPI. It stays
+       until the next reset. A further run needs a further ``rst_n`` pulse.
+
+.. list-table:: BIST result word on out_data
+   :header-rows: 1
+   :widths: 16 84
+
+   * - bits
+     - content
+   * - [15]
+     - any fail, the OR of bits 13 to 0
+   * - [14]
+     - done, equal to ``out_valid``
+   * - [13], [12]
+     - modem state words 1 and 0
+   * - [11] to [8]
+     - maps: bank 1 channels 4 to 7, bank 1 channels 0 to 3, bank 0 channels 4 to 7, bank 0 channels 0 to 3
+   * - [7] to [0]
+     - frame buffers of channels 7 to 0
+
+A passing chip shows 0x4000. On route-8's final netlist the good run gave 0x4000, and a stuck-at-1 cell in macro
+10 (address 90, bit 5) gave 0xC400, with only bit 10 among the macro flags.
+
+
+Power and IR drop
+=================
+
+The limit is a static drop of 2% per rail (24 mV) at 1.25 times each workload's power, which is 1.6% at the
+workload's power. Full load has every channel allocated, 64-QAM and random data, with the activity of the
+testbench's sustained run. Shift has the chains randomly filled at 25 MHz per group.
+
+.. list-table:: Power and static IR drop
+   :header-rows: 1
+   :widths: 14 42 30 14
+
+   * - workload
+     - figure
+     - value
+     - run
+   * - full load
+     - power, typical corner
+     - 149.8 mW, of which 52.3 mW in the clock network, 10.4 mW in the SRAMs and 21.3 mW in the pad cells
+     - sign-off, route-8
+   * - full load
+     - static drop at the workload's power (limit 1.6%)
+     - VDD 7.24 mV (0.603%), VSS 7.28 mV (0.607%)
+     - sign-off, route-8
+   * - full load
+     - power, and static drop at the workload's power
+     - 151.7 mW, worst 0.61%
+     - sign-off, eco-1
+   * - full load
+     - static drop at 1.25 times 130.4 mW (limit 2%)
+     - VDD 8.8 mV (0.73%), VSS 8.1 mV (0.67%)
+     - ir-full, route-5
+   * - shift, random fill
+     - static drop at 1.25 times 36.8 mW (limit 2%)
+     - VDD 2.5 mV (0.21%), VSS 2.3 mV (0.19%)
+     - ir-shift, route-5
+
+The sign-off power takes its activity from a simulation without cell delays, so glitch power is left out, and
+its IR analysis leaves out the pads' own current and the IOVDD and IOVSS nets. The drop peaks over the despread
+and correction logic east of the frame-buffer column, farthest from the north and south supply pads (route-5).
+The shift workload has not been analysed on route-8.
+
+
+Rules the chip relies on
+========================
+
+Several crossings and test modes are safe only because the host, the board or the tester keeps a rule. Sign-off
+lists the crossings among them but does not time them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - rule
+     - why
+   * - ``spi_sclk`` at most 20 MHz
+     - The read holding register crosses into the SPI transmit shifter without a synchronizer and is taken eight
+       turnaround clocks after the core loads it.
+   * - ``spi_cs_n`` high while ``rst_n`` rises, and at least 50 ns from ``spi_cs_n`` falling to the first
+       rising ``spi_sclk``
+     - The SPI shifter and frame registers are released asynchronously, which is safe only while ``spi_sclk``
+       idles.
+   * - ``core_clk`` running at 133.12 MHz whenever ``adc_clk`` runs and capture is out of reset, with
+       ``adc_clk`` at 81.92 MHz
+     - The capture FIFO has no full flag. It cannot overflow while the core side never stalls and ``core_clk``
+       is faster than ``adc_clk``.
+   * - capture reset only after the last word of any interval in decode
+     - Capture restarts at frame-buffer half 0, which an interval still in decode may need.
+   * - ``test_se`` low in func and bist
+     - It is the scan enable of every scan flop.
+   * - ``rst_n`` high through shift and capture after the scan reset
+     - In scan every reset pin of the core is ``rst_n`` itself, bounded only to 40 ns.
+   * - the divider's phase modelled in capture patterns
+     - The divide-by-two register is not scanned and keeps running in scan.
+   * - SRAM read registers modelled or masked in capture patterns
+     - The macros are clocked in capture and are not in the chains.
+   * - MAC and host inputs that accept edges of up to 3.75 ns
+     - The 16 mA pads into 10 pF are slower than the library's 1.2 ns default limit at every corner.
+
+Known weaknesses
+----------------
+
+* The chip is not signed off. On route-8 sign-off met setup, hold and clock slew in every mode. At the slow
+  corner 29 pins stay over their slew limit (worst 0.889 ns against 0.595 ns at the frame buffers' BIST address
+  pins) and 24 over their capacitance limit (worst 124.3 fF against 64 fF at the outputs of modem state word 0).
+  The DRC and LVS decks were not run on route-8.
+* On eco-1's GDS LVS passes and DRC is clean except 9,976 metal filler shapes off the 5 nm grid from the
+  project's fill. The fill leaves TopMetal1 and TopMetal2 alone, so TopMetal2 stands at 25.22% against its 25%
+  minimum, and the worst Metal1 window, over the west frame-buffer column, at 26.3% against 25% (eco-1).
+* The kit's DRC marks 867 recommended-rule markers (Pad.fR, metal exit length) where each bond pad meets its I/O
+  cell. Sign-off does not count them, since they lie inside the pad cells.
+* The antenna check on route-8 could not judge the inputs of ``sg13g2_IOPadOut16mA`` and the bond pads, whose
+  LEF gives no gate area.
+* The west and east VDD pads reach the core ring over about 16 um of the pad ring's own rail, not a strap of
+  their own.
+* Sign-off's comparison of the RTL with the layout stays open on eco-1 and route-8. On eco-1, 7 registers of the
+  despread control are not proved equal to the RTL and 3 frame-buffer address registers are undecided. The
+  testbench passes on the final netlist.
+* *scdma_demod interface* and *scdma_demod specification* leave ``test_se`` free outside scan, while the
+  netlist makes it the scan enable of every scan flop in every mode (see Test).
+* Four mutants survive the testbench. Each is argued unobservable at the outputs, not proved.
+* The crossings and modes in the table above are safe by rule, not by structure.
