@@ -41,7 +41,7 @@ Every signal has its own pad. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2
      - in
      - north
      - core_clk
-     - Scan enable in scan mode, 1 shift and 0 capture. Ignored in other modes.
+     - Scan enable in scan mode, 1 shift and 0 capture. Must be held low in every other mode, because it reaches the scan flops without gating.
    * - adc_clk
      - in
      - west

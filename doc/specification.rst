@@ -480,7 +480,7 @@ not scanned.
      - behaviour
    * - func
      - 00 (11 treated as 00)
-     - any
+     - 0
      - normal operation
    * - shift
      - 01
@@ -492,8 +492,11 @@ not scanned.
      - all groups pulse together, SRAM clocks on
    * - bist
      - 10
-     - any
+     - 0
      - memory BIST runs once after the configuration reset, result on the output port
+
+``test_se`` drives the scan flops' select pins through buffers only, so it must be low in func and bist mode, as
+the func and bist constraints assume.
 
 In shift and capture every clock root other than ``core_clk`` (``adc_clk``, ``spi_sclk`` and ``core_clk_div2``)
 is switched to ``core_clk`` by a clock mux, so every scan flop runs on one test clock, and every reset output of
