@@ -38,6 +38,7 @@ include flow/place.mk
 include flow/route.mk
 include scripts/checks.mk
 include scripts/ir.mk
+include flow/views.mk
 
 early: $(PLACED_ODB)
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j $(THREADS)

@@ -1,0 +1,44 @@
+VIEWS_BUILD ?= $(CURDIR)/build/views
+views_logs = $(VIEWS_BUILD)/logs
+views_corners = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+views_modes = func bist shift capture
+views_env = $(flow_env) VIEWS_BUILD=$(VIEWS_BUILD) VIEWS_DATABASE=$(FINAL_ODB)
+
+# $(call run_views,LOG,ENVIRONMENT,COMMAND): one session, its log and run time among the views' logs
+run_views = mkdir -p $(views_logs) && \
+  $(views_env) $(2) /usr/bin/time -f "$(1) %e s" -o $(views_logs)/$(1).time \
+  $(3) > $(views_logs)/$(1).log 2>&1 \
+  || { tail -n 30 $(views_logs)/$(1).log; exit 1; }
+openroad_views = openroad -no_init -exit flow/views/$(1).tcl
+
+# the views never build the flow's database or GDS, only read them
+need_file = test -f $(1) || { echo "views: $(1) is missing, and make views does not build it"; exit 1; }
+
+views_database = $(addprefix $(VIEWS_BUILD)/scdma_demod,.lef .v _supplies.v $(foreach corner,$(views_corners),_$(corner).spef))
+views_models = $(foreach corner,$(views_corners),$(VIEWS_BUILD)/scdma_demod_$(corner).lib)
+views_constraints = $(foreach mode,$(views_modes),$(VIEWS_BUILD)/scdma_demod_$(mode).sdc)
+views_files = $(VIEWS_BUILD)/scdma_demod.gds $(views_database) $(views_models) $(views_constraints)
+
+views_odb := $(call content,views_odb,$(FINAL_ODB))
+views_sdc_files = $(wildcard constraints/*.sdc)
+
+.PHONY: views
+
+views: $(views_files)
+
+$(VIEWS_BUILD)/scdma_demod.gds: $(call content,views_gds,$(FINAL_GDS))
+	$(call need_file,$(FINAL_GDS))
+	mkdir -p $(VIEWS_BUILD) && cp $(FINAL_GDS) $@
+
+$(views_database) &: $(views_odb) $(call content,views_database,flow/views/database.tcl flow/settings.tcl)
+	$(call need_file,$(FINAL_ODB))
+	$(call run_views,database,,$(call openroad_views,database))
+
+$(views_models): $(VIEWS_BUILD)/scdma_demod_%.lib: $(VIEWS_BUILD)/scdma_demod_%.spef \
+  $(call content,views_model,flow/views/timing_model.tcl flow/views/libraries.tcl flow/corners.tcl $(views_sdc_files))
+	$(call run_views,timing_model_$*,VIEWS_CORNER=$*,$(call openroad_views,timing_model))
+
+$(views_constraints): $(VIEWS_BUILD)/scdma_demod_%.sdc: $(views_odb) \
+  $(call content,views_constraints,flow/views/constraints.tcl $(views_sdc_files))
+	$(call need_file,$(FINAL_ODB))
+	$(call run_views,constraints_$*,VIEWS_MODE=$* FLOW_SDC=$(CURDIR)/constraints/$*.sdc,$(call openroad_views,constraints))
