@@ -22,9 +22,9 @@ views_files = $(VIEWS_BUILD)/scdma_demod.gds $(views_database) $(views_models) $
 views_odb := $(call content,views_odb,$(FINAL_ODB))
 views_sdc_files = $(wildcard constraints/*.sdc)
 
-.PHONY: views
+.PHONY: views views-check
 
-views: $(views_files)
+views: views-check
 
 $(VIEWS_BUILD)/scdma_demod.gds: $(call content,views_gds,$(FINAL_GDS))
 	$(call need_file,$(FINAL_GDS))
@@ -42,3 +42,37 @@ $(views_constraints): $(VIEWS_BUILD)/scdma_demod_%.sdc: $(views_odb) \
   $(call content,views_constraints,flow/views/constraints.tcl $(views_sdc_files))
 	$(call need_file,$(FINAL_ODB))
 	$(call run_views,constraints_$*,VIEWS_MODE=$* FLOW_SDC=$(CURDIR)/constraints/$*.sdc,$(call openroad_views,constraints))
+
+# read-back
+# a read fails on its tool's warnings too, other than the expected ones: the layout session reads no Liberty, and
+# the timer makes black boxes of the pad ring's physical cells
+views_reads = gds layout supplies $(foreach corner,$(views_corners),$(addprefix $(corner)-,$(views_modes)))
+views_read_targets = $(addprefix views-read-,$(views_reads))
+views_timing_reads = $(filter-out views-read-gds views-read-layout views-read-supplies,$(views_read_targets))
+physical_cells = bondpad_70x70|sg13g2_Corner|sg13g2_Filler[0-9]+
+
+# $(call check_views_log,LOG,EXPECTED): fails on the warnings and errors of a log that are not expected
+check_views_log = if grep -E '^(Warning|Error)|\[(WARNING|ERROR) ' $(1) $(if $(2),| grep -vE '$(2)'); then \
+  echo "views: a bad read in $(1)"; exit 1; fi
+
+.PHONY: $(views_read_targets)
+
+views-read-gds:
+	$(call run_views,read_gds,,klayout -zz -r flow/views/check_gds.py -rd views_dir=$(VIEWS_BUILD))
+	$(call check_views_log,$(views_logs)/read_gds.log)
+
+views-read-layout views-read-supplies: views-read-%:
+	$(call run_views,read_$*,VIEWS_NETLIST=scdma_demod$(if $(filter supplies,$*),_supplies).v,$(call openroad_views,check_layout))
+	$(call check_views_log,$(views_logs)/read_$*.log,WARNING ORD-2011)
+
+$(views_timing_reads): views-read-%:
+	$(call run_views,read_$*,VIEWS_CORNER=$(firstword $(subst -, ,$*)) VIEWS_MODE=$(lastword $(subst -, ,$*)),\
+	  sta -no_init -exit flow/views/check_timing.tcl)
+	$(call check_views_log,$(views_logs)/read_$*.log,^Warning 198: .* module ($(physical_cells)) not found)
+
+views-check: $(views_logs)/read_back.done
+
+$(views_logs)/read_back.done: $(views_files) \
+  $(call content,views_read,flow/views/check_gds.py flow/views/check_layout.tcl flow/views/check_timing.tcl)
+	$(MAKE) --no-print-directory $(views_read_targets)
+	touch $@
