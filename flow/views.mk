@@ -22,7 +22,7 @@ views_files = $(VIEWS_BUILD)/scdma_demod.gds $(views_database) $(views_models) $
 views_odb := $(call content,views_odb,$(FINAL_ODB))
 views_sdc_files = $(wildcard constraints/*.sdc)
 
-.PHONY: views views-check
+.PHONY: views views-check views-test
 
 views: views-check
 
@@ -76,3 +76,8 @@ $(views_logs)/read_back.done: $(views_files) \
   $(call content,views_read,flow/views/check_gds.py flow/views/check_layout.tcl flow/views/check_timing.tcl)
 	$(MAKE) --no-print-directory $(views_read_targets)
 	touch $@
+
+# each read-back must fail on a broken copy of its view
+views-test: $(views_logs)/read_back.done
+	python3 scripts/views_broken.py --views $(VIEWS_BUILD) --work $(VIEWS_BUILD)_broken \
+	  | tee $(views_logs)/views_test.log; exit $${PIPESTATUS[0]}
