@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Clock tree skew, SRAM clock advance, port register insertion and gated tree spread of a database, at the slow
-and fast corners."""
+"""Clock arrival at the registers, macros and ports of a database, at the slow and fast corners."""
 
 import argparse
 import os
@@ -20,7 +19,7 @@ GROUPS = {
 }
 
 # the phase counter and the divide-by-two register hang on the ungated core clock by design, since they run while
-# every group gate is shut; the divide register takes the name of its output div2_phase in synthesis
+# every group gate is shut. Synthesis names the divide register after its output div2_phase.
 EARLY_TAPS = {
     "shift phase counter": re.compile(r"\.u_clk_rst_ctrl\.shift_phase\["),
     "divide-by-two register": re.compile(r"\.u_clk_rst_ctrl\.div2_phase\$"),
@@ -115,6 +114,13 @@ def analyse(data):
     return {"main": main, "stray": stray, "taps": taps, "gates": gates, "subtrees": subtrees, "macros": macros,
             "advance": advance, "ports": analyse_ports(data), "forwarded": data["forwarded"],
             "parasitics": data["parasitics"]}
+
+
+def analyse_ports(data):
+    ports = defaultdict(list)
+    for direction, port, clock, pin, latency in data["port_register"]:
+        ports[(clock, "in" if direction == "input" else "out")].append((port, float(latency)))
+    return ports
 
 
 def port_names(entries):
@@ -247,13 +253,6 @@ def main():
     text = table(arguments, results)
     arguments.out.write_text(text)
     print(text, end="")
-
-
-def analyse_ports(data):
-    ports = defaultdict(list)
-    for direction, port, clock, pin, latency in data["port_register"]:
-        ports[(clock, "in" if direction == "input" else "out")].append((port, float(latency)))
-    return ports
 
 
 if __name__ == "__main__":
