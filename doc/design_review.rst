@@ -2,9 +2,8 @@
 scdma_demod design review
 =========================
 
-The plan was reviewed before any design work by reviewers who had no part in it and saw only the requirements and
-the plan. Each finding below was shown with a failing case, and the plan was fixed before the specification was
-written. No requirement was eased. Five further cases, found after that review, are listed after the findings.
+The findings below were raised against the plan before any design work, each with a failing case, and the plan
+was fixed before the specification was written. No requirement was eased. Five further cases, found after that review, are listed after the findings.
 The status column says whether the covering test or run has been run, with the commit it ran on. The bench runs
 are those of the sign-off command's bench check on RTL. The layout figures come from run route-5, routed to a
 sealed and filled GDS and judged by sign-off in every mode at the slow, typical and fast corners.

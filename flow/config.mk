@@ -41,6 +41,11 @@ export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7512
 
+# Without -nordff, memory_dff folds the despread control's code table address register into the table's read
+# port, and the flops that memory_map rebuilds from it have no name, which left seven registers of the RTL
+# comparison unmatched (route-8).
+export SYNTH_ARGS = -nordff
+
 # abc would otherwise take input pads for buffers. The platform appends its own list, which bars
 # the latch clock gates from mapping but leaves the gates instantiated in the RTL in place.
 export DONT_USE_CELLS = sg13g2_IOPad*

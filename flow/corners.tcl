@@ -64,20 +64,21 @@ proc report_stage { title } {
   report_design_area
 }
 
-# pins over their slew and capacitance limits, counted from the timer's report
-proc report_electrical { title } {
-  set counts {}
-  foreach check {-max_slew -max_capacitance} {
-    utl::redirectStringBegin
-    report_check_types $check -violators
-    set text [utl::redirectStringEnd]
-    set pins {}
-    foreach line [split $text \n] {
-      if { [regexp {^(\S+)\s.*VIOLATED} $line -> pin] } {
-        dict set pins $pin 1
-      }
+# pins over a slew or capacitance limit (check -max_slew or -max_capacitance), from the timer's report
+proc electrical_violators { check } {
+  utl::redirectStringBegin
+  report_check_types $check -violators
+  set text [utl::redirectStringEnd]
+  set pins {}
+  foreach line [split $text \n] {
+    if { [regexp {^(\S+)\s.*VIOLATED} $line -> pin] } {
+      dict set pins $pin 1
     }
-    lappend counts [dict size $pins]
   }
-  puts "$title: [lindex $counts 0] pins over their slew limit, [lindex $counts 1] over their capacitance limit"
+  return [dict keys $pins]
+}
+
+proc report_electrical { title } {
+  puts "$title: [llength [electrical_violators -max_slew]] pins over their slew limit,\
+    [llength [electrical_violators -max_capacitance]] over their capacitance limit"
 }

@@ -222,6 +222,44 @@ detailed_placement
 estimate_parasitics -placement
 puts "sinks: $sink_buffers buffers for [llength [concat {*}[dict values $slow_sinks]]] clock pins over $clock_slew_aim ns"
 
+# macro clock pins
+# a leaf of the macros' branch spanned up to three frame buffers, whose clock pins saw 0.57 ns at the slow corner
+# against 0.595 (route-8), so each macro gets a buffer of its own in front of its clock pins
+set macro_clock_buffers 0
+foreach macro [$block getInsts] {
+  if { [[$macro getMaster] getType] ne "BLOCK" } {
+    continue
+  }
+  set box [$macro getBBox]
+  set offset [expr { $halo_pin_side + $row_height }]
+  set pins_of [dict create]
+  foreach iterm [$macro getITerms] {
+    if { [string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" } {
+      dict lappend pins_of [[$iterm getNet] getName] $iterm
+    }
+  }
+  dict for {net iterms} $pins_of {
+    set pins {}
+    set x 0.0
+    foreach iterm $iterms {
+      lappend pins [get_pins "[$macro getName]/[[$iterm getMTerm] getName]"]
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr { $x + $pin_x / double($dbu) }]
+    }
+    if { $pin_y - [$box yMin] < [$box yMax] - $pin_y } {
+      set y [expr { [$box yMin] / double($dbu) - $offset }]
+    } else {
+      set y [expr { [$box yMax] / double($dbu) + $offset }]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name macro_clock \
+      -location [list [expr { $x / [llength $pins] }] $y]
+    incr macro_clock_buffers
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "macro clocks: $macro_clock_buffers buffers"
+
 # sram branch timing
 # the macros' gates tap the core tree at the level that brings the macros about 0.8 ns ahead of their read registers
 # at the slow corner, which pays for the read path and for the hold of address and control pins

@@ -23,14 +23,55 @@ proc placement_of { } {
   return $placed
 }
 
-set violated [expr { [worst_slack slow max] < 0 || [worst_slack fast min] < 0 || [worst_slack slow min] < 0 }]
+# drivers over their limits
+# repair_design on routed parasitics did not finish a step in five minutes (route-3), so a driver of a pin that is
+# over its slew or capacitance limit on the extracted wires takes the next size of its cell instead
+report_electrical routed
+proc larger_cell { master } {
+  if { ![regexp {^(sg13g2_\w+)_(\d+)$} $master -> base size] || [string match sg13g2_IOPad* $master] } {
+    return ""
+  }
+  foreach larger {2 4 8 16} {
+    set name ${base}_$larger
+    if { $larger > $size && [get_lib_cells -quiet */$name] ne ""
+      && [lsearch -glob $::dont_use_cells $name] < 0 } {
+      return $name
+    }
+  }
+  return ""
+}
+
+set upsize [dict create]
+foreach pin_name [lsort -unique [concat [electrical_violators -max_slew] [electrical_violators -max_capacitance]]] {
+  set pin [get_pins -quiet $pin_name]
+  if { $pin ne "" && [get_property $pin direction] ne "output" } {
+    set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  }
+  if { [llength $pin] != 1 } {
+    puts "eco: $pin_name has no single driving pin"
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  set larger [larger_cell [get_property $cell ref_name]]
+  if { $larger eq "" } {
+    puts "eco: $pin_name is driven by [get_full_name $cell] ([get_property $cell ref_name]), which has no larger size"
+    continue
+  }
+  dict set upsize [get_full_name $cell] [list $cell $larger]
+}
+puts "eco: [dict size $upsize] drivers to upsize"
+
+set violated [expr { [worst_slack slow max] < 0 || [worst_slack fast min] < 0 || [worst_slack slow min] < 0
+  || [dict size $upsize] > 0 }]
 if { $violated } {
   set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   remove_fillers
   set before [placement_of]
 
-  # repair_design on routed parasitics did not finish a step in five minutes (route-3), so the ECO repairs timing only
   global_route -start_incremental
+  foreach {cell larger} [concat {*}[dict values $upsize]] {
+    replace_cell $cell $larger
+  }
   repair_timing -setup -setup_margin 0.05
   repair_timing -hold -hold_margin 0.05
   detailed_placement

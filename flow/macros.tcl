@@ -82,7 +82,7 @@ place_sram [lindex $states 1] $x [expr { $placed_y - $height - $macro_spacing }]
 # maps: two pairs flush with the south-east corner, near the host interface pads, all facing north
 lassign [macro_size [lindex $maps 0]] width height
 foreach pair {0 1} {
-  set x [expr { $core_right - $width - (1 - $pair) * ($width + $macro_spacing) }]
+  set x [expr { $core_right - $width - (1 - $pair) * ($width + $map_column_spacing) }]
   place_sram [lindex $maps [expr { 2 * $pair + 1 }]] $x $core_y MX
   set placed_y [expr { [lindex [[lindex $maps [expr { 2 * $pair + 1 }]] getLocation] 1] / double($dbu) }]
   place_sram [lindex $maps [expr { 2 * $pair }]] $x [expr { $placed_y + $height + $macro_spacing }] MX ceil

@@ -113,6 +113,23 @@ set cut_layer [[$tech findLayer TopMetal1] getUpperLayer]
 set cut_pitch [expr { [$cut_layer getWidth] + [$cut_layer getSpacing] }]
 set via_size [[$top_via getBBox] getDX]
 
+proc cut_array { swire via x0 y0 x1 y1 } {
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set columns [expr { ($x1 - $x0 - $::via_size) / $::cut_pitch + 1 }]
+  set rows [expr { ($y1 - $y0 - $::via_size) / $::cut_pitch + 1 }]
+  if { $columns < 1 || $rows < 1 } {
+    error "pdn: no room for a cut in ($x0 $y0) ($x1 $y1)"
+  }
+  set first_x [expr { ($x0 + $x1 - ($columns - 1) * $::cut_pitch) / 2 / $grid * $grid }]
+  set first_y [expr { ($y0 + $y1 - ($rows - 1) * $::cut_pitch) / 2 / $grid * $grid }]
+  for { set column 0 } { $column < $columns } { incr column } {
+    for { set row 0 } { $row < $rows } { incr row } {
+      odb::dbSBox_create $swire $via [expr { $first_x + $column * $::cut_pitch }] \
+        [expr { $first_y + $row * $::cut_pitch }] STRIPE
+    }
+  }
+}
+
 set core [$block getCoreArea]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -157,19 +174,107 @@ foreach inst [$block getInsts] {
   if { [[$ring getTechLayer] getName] eq [$layer getName] } {
     continue
   }
-  set columns [expr { ($x1 - $x0 - $via_size) / $cut_pitch + 1 }]
-  set rows [expr { ([$ring getDY] - $via_size) / $cut_pitch + 1 }]
-  set first_x [expr { ($x0 + $x1 - ($columns - 1) * $cut_pitch) / 2 }]
-  set first_y [expr { ([$ring yMin] + [$ring yMax] - ($rows - 1) * $cut_pitch) / 2 }]
-  set first_x [expr { $first_x / $manufacturing_grid * $manufacturing_grid }]
-  set first_y [expr { $first_y / $manufacturing_grid * $manufacturing_grid }]
-  for { set column 0 } { $column < $columns } { incr column } {
-    for { set row 0 } { $row < $rows } { incr row } {
-      odb::dbSBox_create $swire $top_via [expr { $first_x + $column * $cut_pitch }] \
-        [expr { $first_y + $row * $cut_pitch }] STRIPE
+  cut_array $swire $top_via $x0 [$ring yMin] $x1 [$ring yMax]
+}
+
+# the west and east pads reached the ring only along the pad ring's own rail, so each gets a strap on TopMetal2
+# from its rail on TopMetal1, across the other net's ring side, to the far edge of its own ring side, with cuts
+# wherever it crosses its net's TopMetal1
+proc ring_column { net west } {
+  set side NULL
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if { [$wire isVia] || [$wire getWireShapeType] ne "RING" || [$wire getDY] < [$wire getDX] } {
+        continue
+      }
+      if { $side eq "NULL" || ($west ? [$wire xMin] < [$side xMin] : [$wire xMin] > [$side xMin]) } {
+        set side $wire
+      }
     }
   }
+  return $side
 }
+
+# widest part of y0..y1 that keeps the layer's spacing to every supply wire crossing x0..x1
+proc free_rows { layer x0 x1 y0 y1 } {
+  set space [$layer getSpacing]
+  set blocked {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if { [$wire isVia] || [[$wire getTechLayer] getName] ne [$layer getName] } {
+          continue
+        }
+        if { [$wire xMax] + $space > $x0 && [$wire xMin] - $space < $x1 } {
+          lappend blocked [list [expr { [$wire yMin] - $space }] [expr { [$wire yMax] + $space }]]
+        }
+      }
+    }
+  }
+  set best [list $y0 $y0]
+  set start $y0
+  foreach span [lsort -integer -index 0 $blocked] {
+    lassign $span low high
+    if { min($low, $y1) - $start > [lindex $best 1] - [lindex $best 0] } {
+      set best [list $start [expr { min($low, $y1) }]]
+    }
+    set start [expr { max($start, $high) }]
+  }
+  if { $y1 - $start > [lindex $best 1] - [lindex $best 0] } {
+    set best [list $start $y1]
+  }
+  return $best
+}
+
+
+set lower_layer [$tech findLayer TopMetal1]
+set upper_layer [$tech findLayer TopMetal2]
+set side_straps 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set pad [$inst getBBox]
+  if { $master ni {sg13g2_IOPadVdd sg13g2_IOPadVss} || [$pad yMin] >= [$core yMax] || [$pad yMax] <= [$core yMin] } {
+    continue
+  }
+  set west [expr { [$pad xMax] < [$core xMin] }]
+  set pin [expr { $master eq "sg13g2_IOPadVdd" ? "vdd" : "vss" }]
+  set net [[$inst findITerm $pin] getNet]
+  set ring [ring_column $net $west]
+  set rail {}
+  foreach geometry [[$inst findITerm $pin] getGeometries] {
+    lassign $geometry rail_layer rect
+    if { [$rail_layer getName] ne "TopMetal1" } {
+      continue
+    }
+    if { $rail eq "" || ($west ? [$rect xMin] > [lindex $rail 0] : [$rect xMax] < [lindex $rail 2]) } {
+      set rail [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  if { $ring eq "NULL" || $rail eq "" } {
+    error "pdn: [$inst getName] has no $pin rail on TopMetal1, or [$net getName] no ring beside it"
+  }
+
+  lassign $rail rail_x0 rail_y0 rail_x1 rail_y1
+  if { $west } {
+    set x0 $rail_x0
+    set x1 [$ring xMax]
+  } else {
+    set x0 [$ring xMin]
+    set x1 $rail_x1
+  }
+  lassign [free_rows $upper_layer $x0 $x1 $rail_y0 $rail_y1] y0 y1
+  if { $y1 - $y0 < $strap_width } {
+    error "pdn: no room for a $pad_strap_width um strap from [$inst getName] to the ring"
+  }
+  set y0 [expr { ($y0 + $y1 - $strap_width) / 2 / $manufacturing_grid * $manufacturing_grid }]
+  set y1 [expr { $y0 + $strap_width }]
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $swire $upper_layer $x0 $y0 $x1 $y1 STRIPE
+  cut_array $swire $top_via $rail_x0 $y0 $rail_x1 $y1
+  cut_array $swire $top_via [$ring xMin] $y0 [$ring xMax] $y1
+  incr side_straps
+}
+puts "pdn: $side_straps straps from the west and east supply pads"
 
 # every supply pin on its net, and each net one grid from its pads
 foreach inst [$block getInsts] {

@@ -12,7 +12,7 @@ run_route_stage = mkdir -p $(flow_logs) && \
   openroad -no_init -exit flow/$(1).tcl > $(flow_logs)/$(2).log 2>&1 \
   || { tail -n 30 $(flow_logs)/$(2).log; exit 1; }
 
-.PHONY: cts repair global-route route finish eco gds clock-report
+.PHONY: cts repair global-route route finish eco gds final-image clock-report
 
 cts: $(flow_build)/7_cts.odb
 repair: $(flow_build)/8_repair.odb
@@ -74,6 +74,11 @@ $(FINAL_GDS): $(FINAL_ODB) $(call content,gds,flow/gds.py flow/fill.py)
 	klayout -zz -r flow/gds.py -rd step=seal -rd design=$(flow_build)/final_stream.gds \
 	  -rd ring=$(flow_build)/sealring.gds -rd out=$(flow_build)/final_sealed.gds > $(flow_logs)/gds_seal.log 2>&1
 	klayout -zz -r flow/fill.py -rd design=$(flow_build)/final_sealed.gds -rd out=$@ > $(flow_logs)/gds_fill.log 2>&1
+
+# the pictures need the GUI build, drawn offscreen
+final-image: $(FINAL_ODB)
+	$(flow_env) FLOW_STAGE=final QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit flow/save_image.tcl > $(flow_logs)/save_image_final.log 2>&1
 
 clock-report: $(FINAL_ODB)
 	$(flow_env) python3 scripts/clock_report.py $(FINAL_ODB) --out $(flow_build)/reports/clock_report.txt

@@ -197,11 +197,19 @@ set io_filler_masters {
 
 # macros
 set frame_buffer_inset 150.0
-set macro_spacing 60.0
-set frame_buffer_spacing 70.0
+# a stacked pair's upper macro faces its pins into the gap above the lower one's back halo, so the gap holds the
+# upper macro's read registers (route-8 left 10 um there and its read registers 188 um away on average)
+set macro_spacing 100.0
+set map_column_spacing 60.0
+# the frame buffers' channels hold their read registers, whose routes leave at both ends (route-9 overflowed
+# global routing at the mouths of a 70 um channel)
+set frame_buffer_spacing 80.0
 set halo_back 40.0
 set halo_pin_side 10.0
 set sram_pin_depth 0.26
+set read_register_rows 3
+set edge_buffer_distance 100.0
+set edge_buffer_cell sg13g2_buf_2
 
 # power grid
 set ring_width 10.0
