@@ -395,13 +395,14 @@ for master in masters:
     master = layout.cell(master)
     tiles = tiling(um(MACRO_RASTER), um(MACRO_RASTER), master.bbox())
     rasters = {}
-    for name, counted, *_ in DENSITY:
+    drawn = {name: [layout.find_layer(layer, datatype) for layer, datatype in counted] for name, counted, *_ in DENSITY}
+    drawn = {name: [index for index in indexes if index is not None and not master.bbox_per_layer(index).empty()]
+             for name, indexes in drawn.items()}
+    for name, indexes in drawn.items():
         terms = []
-        for number, (layer, datatype) in enumerate(counted):
-            index = layout.find_layer(layer, datatype)
-            if index is not None and not master.bbox_per_layer(index).empty():
-                tiles.input(f"{name}_{number}", master.begin_shapes_rec(index))
-                terms.append(f"{name}_{number}")
+        for number, index in enumerate(indexes):
+            tiles.input(f"{name}_{number}", master.begin_shapes_rec(index))
+            terms.append(f"{name}_{number}")
         if terms:
             rasters[name] = []
             receivers.append(RasterAreas(rasters[name]))
