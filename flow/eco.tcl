@@ -25,7 +25,8 @@ proc placement_of { } {
 
 # drivers over their limits
 # repair_design on routed parasitics did not finish a step in five minutes (route-3), so a driver of a pin that is
-# over its slew or capacitance limit on the extracted wires takes the next size of its cell instead
+# over its slew or capacitance limit on the extracted wires takes the next size of its cell instead, and a gate
+# that has no larger size gets a buffer beside it (route-10: a nand3_1 of the frame-buffer read mux drove 243 fF)
 report_electrical routed
 proc larger_cell { master } {
   if { ![regexp {^(sg13g2_\w+)_(\d+)$} $master -> base size] || [string match sg13g2_IOPad* $master] } {
@@ -42,6 +43,7 @@ proc larger_cell { master } {
 }
 
 set upsize [dict create]
+set rebuffer [dict create]
 foreach pin_name [lsort -unique [concat [electrical_violators -max_slew] [electrical_violators -max_capacitance]]] {
   set pin [get_pins -quiet $pin_name]
   if { $pin ne "" && [get_property $pin direction] ne "output" } {
@@ -52,17 +54,20 @@ foreach pin_name [lsort -unique [concat [electrical_violators -max_slew] [electr
     continue
   }
   set cell [get_cells -of_objects $pin]
-  set larger [larger_cell [get_property $cell ref_name]]
-  if { $larger eq "" } {
-    puts "eco: $pin_name is driven by [get_full_name $cell] ([get_property $cell ref_name]), which has no larger size"
-    continue
+  set master [get_property $cell ref_name]
+  set larger [larger_cell $master]
+  if { $larger ne "" } {
+    dict set upsize [get_full_name $cell] [list $cell $larger]
+  } elseif { [string match sg13g2_* $master] && ![string match sg13g2_IOPad* $master] } {
+    dict set rebuffer [get_full_name $pin] $pin
+  } else {
+    puts "eco: $pin_name is driven by [get_full_name $cell] ($master), which can be neither resized nor buffered"
   }
-  dict set upsize [get_full_name $cell] [list $cell $larger]
 }
-puts "eco: [dict size $upsize] drivers to upsize"
+puts "eco: [dict size $upsize] drivers to upsize, [dict size $rebuffer] to buffer"
 
 set violated [expr { [worst_slack slow max] < 0 || [worst_slack fast min] < 0 || [worst_slack slow min] < 0
-  || [dict size $upsize] > 0 }]
+  || [dict size $upsize] > 0 || [dict size $rebuffer] > 0 }]
 if { $violated } {
   set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   remove_fillers
@@ -71,6 +76,12 @@ if { $violated } {
   global_route -start_incremental
   foreach {cell larger} [concat {*}[dict values $upsize]] {
     replace_cell $cell $larger
+  }
+  foreach pin [dict values $rebuffer] {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] -buffer_name eco_drive \
+      -location [list [expr { [$box xMin] / double([$block getDbUnitsPerMicron]) }] \
+      [expr { [$box yMin] / double([$block getDbUnitsPerMicron]) }]]
   }
   repair_timing -setup -setup_margin 0.05
   repair_timing -hold -hold_margin 0.05
