@@ -111,13 +111,15 @@ if { $violated } {
   check_placement -verbose
   detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
 
-  # rerouted long nets can break the antenna rule again
-  if { [check_antennas] > 0 } {
+  # rerouted long nets can break the antenna rule again, and one round left a net at 205 against 200 (route-10)
+  set rounds 0
+  while { [check_antennas] > 0 && $rounds < 3 } {
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 1
     filler_placement $filler_masters
     connect_supplies
     detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
+    incr rounds
   }
   check_antennas -report_file $build_dir/reports/eco_antennas.rpt
 }
