@@ -1,13 +1,27 @@
 source [file dirname [info script]]/settings.tcl
 source $flow_dir/corners.tcl
 
-read_corner_stage 11_final
-read_tree_constraints
-set_aside_divided_clocks
+# func first, then capture for hold alone: in capture the capture and host registers run on the tester clock
+# through trees of their own, whose skew to the core trees the placement estimate read 0.5 ns too small at the fast
+# corner, which left 16 to 23 hold misses into the core trees in shift and capture at sign-off (route-10). The
+# capture session reads the extraction of the database before the func ECO, on which the nets that the func ECO
+# changed have no wires.
+set mode [expr { [info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func" }]
+if { $mode eq "func" } {
+  read_corner_stage 11_final
+  read_tree_constraints
+  set_aside_divided_clocks
+} else {
+  read_corner_stage final
+  set ::env(FLOW_SDC) $::env(CONSTRAINTS_DIR)/$mode.sdc
+  read_tree_constraints
+  set_false_path -from [get_clocks out_clk]
+  set_false_path -to [get_clocks out_clk]
+}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 read_spef -corner slow $build_dir/11_final_slow.spef
 read_spef -corner fast $build_dir/11_final_fast.spef
-report_stage routed
+report_stage "routed $mode"
 file mkdir $build_dir/reports
 
 set block [ord::get_db_block]
@@ -27,7 +41,6 @@ proc placement_of { } {
 # repair_design on routed parasitics did not finish a step in five minutes (route-3), so a driver of a pin that is
 # over its slew or capacitance limit on the extracted wires takes the next size of its cell instead, and a gate
 # that has no larger size gets a buffer beside it (route-10: a nand3_1 of the frame-buffer read mux drove 243 fF)
-report_electrical routed
 proc larger_cell { master } {
   if { ![regexp {^(sg13g2_\w+)_(\d+)$} $master -> base size] || [string match sg13g2_IOPad* $master] } {
     return ""
@@ -42,9 +55,23 @@ proc larger_cell { master } {
   return ""
 }
 
+# the extraction of sign-off reads a little above the flow's, so pins within 5% of the cells' slew limit count,
+# and register clock pins over 0.17 ns at the slow corner, which read 0.186 ns for 150.6 ps at the typical corner
+# against its 150 ps limit (route-10)
 set upsize [dict create]
 set rebuffer [dict create]
-foreach pin_name [lsort -unique [concat [electrical_violators -max_slew] [electrical_violators -max_capacitance]]] {
+set violators {}
+if { $mode eq "func" } {
+  report_electrical routed
+  set_max_transition [expr { 0.95 * 2.5074 }] [current_design]
+  set violators [concat [electrical_violators -max_slew] [electrical_violators -max_capacitance]]
+  foreach pin [get_pins -quiet */CLK] {
+    if { [get_property $pin is_register_clock] && [get_property $pin slew_max] > 0.17 } {
+      lappend violators [get_full_name $pin]
+    }
+  }
+}
+foreach pin_name [lsort -unique $violators] {
   set pin [get_pins -quiet $pin_name]
   if { $pin ne "" && [get_property $pin direction] ne "output" } {
     set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -66,8 +93,8 @@ foreach pin_name [lsort -unique [concat [electrical_violators -max_slew] [electr
 }
 puts "eco: [dict size $upsize] drivers to upsize, [dict size $rebuffer] to buffer"
 
-set violated [expr { [worst_slack slow max] < 0 || [worst_slack fast min] < 0 || [worst_slack slow min] < 0
-  || [dict size $upsize] > 0 || [dict size $rebuffer] > 0 }]
+set violated [expr { ($mode eq "func" && [worst_slack slow max] < 0) || [worst_slack fast min] < 0
+  || [worst_slack slow min] < 0 || [dict size $upsize] > 0 || [dict size $rebuffer] > 0 }]
 if { $violated } {
   set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   remove_fillers
@@ -83,7 +110,9 @@ if { $violated } {
       -location [list [expr { [$box xMin] / double([$block getDbUnitsPerMicron]) }] \
       [expr { [$box yMin] / double([$block getDbUnitsPerMicron]) }]]
   }
-  repair_timing -setup -setup_margin 0.05
+  if { $mode eq "func" } {
+    repair_timing -setup -setup_margin 0.05
+  }
   repair_timing -hold -hold_margin 0.05
   detailed_placement
 

@@ -48,6 +48,7 @@ $(flow_build)/11_final.odb: $(flow_build)/10_route.odb $(call content,finish,flo
 
 $(FINAL_ODB): $(flow_build)/11_final.odb $(call content,eco,flow/eco.tcl)
 	$(call run_route_stage,eco,eco)
+	$(call run_route_stage,eco,eco_capture,ECO_MODE=capture)
 
 # stream with the kit's layer map and cell layouts, then the seal ring into the top cell, then the fill. The kit's
 # fill script leaves Activ, GatPoly and Metal2 under their global density on this die (route-3), and its Activ
