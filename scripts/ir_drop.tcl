@@ -414,6 +414,6 @@ foreach {net_name pads voltage} $rails {
   if { $voltage == 0.0 } {
     set picture $out_dir/${workload}_[string tolower $net_name].png
   }
-  save_image -width 1200 -area $view $picture
+  save_image -width 600 -area $view $picture
   puts "ir map $net_name $picture"
 }

@@ -41,7 +41,8 @@ ports = []
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis, in the placement stages"
 
-# seven unnamed flops of the netlist stand for these eight registers, two of them merged
+# synthesis removes the low bits of the carry-save sums, which feed nothing it can see, and ties the low bit of each
+# track level, a register without reset that is only ever loaded with 1
 [[retimed]]
 registers = [
   "u_core.u_correction.product_sum[0]", "u_core.u_correction.product_sum[1]",
@@ -49,7 +50,7 @@ registers = [
   "u_core.u_tracking.rotate_sum[0]", "u_core.u_tracking.rotate_sum[1]",
   "u_core.track_level_i[0]", "u_core.track_level_q[0]",
 ]
-reason = "synthesis merges and renames the low bits of the carry-save sums and of the track levels"
+reason = "synthesis removes the unobservable low bits of the carry-save sums and ties the constant low bit of the track levels"
 
 [[mode]]
 name = "func"
