@@ -55,9 +55,9 @@ proc larger_cell { master } {
   return ""
 }
 
-# the extraction of sign-off reads a little above the flow's, so pins within 5% of the cells' slew limit count,
-# and register clock pins over 0.17 ns at the slow corner, which read 0.186 ns for 150.6 ps at the typical corner
-# against its 150 ps limit (route-10)
+# the extraction of sign-off reads a little above the flow's, so pins within 5% of the cells' slew limit count.
+# Clock pins are left alone: upsizing the clock buffer of a slow register pin (route-10b) moved its leaf's arrival
+# and cost the frame buffer's read mux 0.37 ns of setup.
 set upsize [dict create]
 set rebuffer [dict create]
 set violators {}
@@ -65,11 +65,6 @@ if { $mode eq "func" } {
   report_electrical routed
   set_max_transition [expr { 0.95 * 2.5074 }] [current_design]
   set violators [concat [electrical_violators -max_slew] [electrical_violators -max_capacitance]]
-  foreach pin [get_pins -quiet */CLK] {
-    if { [get_property $pin is_register_clock] && [get_property $pin slew_max] > 0.17 } {
-      lappend violators [get_full_name $pin]
-    }
-  }
 }
 foreach pin_name [lsort -unique $violators] {
   set pin [get_pins -quiet $pin_name]

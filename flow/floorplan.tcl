@@ -43,9 +43,14 @@ foreach inst [$block getInsts] {
 }
 
 set core_area [expr { ($cell_area * $tree_and_repair_allowance + $macro_area) / $core_utilization }]
-set core_width [expr { sqrt($core_area / $core_aspect_ratio) }]
-set core_width [expr { round($core_width / $site_width) * $site_width }]
-set core_height [expr { round($core_width * $core_aspect_ratio / $row_height) * $row_height }]
+set derived_width [expr { sqrt($core_area / $core_aspect_ratio) }]
+set derived_width [expr { round($derived_width / $site_width) * $site_width }]
+set derived_height [expr { round($derived_width * $core_aspect_ratio / $row_height) * $row_height }]
+puts [format "floorplan: this netlist would give a core of %.2f x %.2f um" $derived_width $derived_height]
+
+# the outline was fixed at RTL freeze from the netlist of that commit, and later netlists keep it
+set core_width $frozen_core_width
+set core_height $frozen_core_height
 
 # the core origin sits on the site and row grid of the die, which the track grid shares
 set pad_ring_depth [expr { $sealring_offset + $bondpad_size + $io_length }]

@@ -254,7 +254,16 @@ foreach inst [$block getInsts] {
     error "pdn: [$inst getName] has no $pin rail on TopMetal1, or [$net getName] no ring beside it"
   }
 
+  # a VDD pad has its own TopMetal2 over the rail, and the strap ends flush with it, since a step of 1.5 um
+  # between the two breaks the TopMetal2 notch rule (route-10)
   lassign $rail rail_x0 rail_y0 rail_x1 rail_y1
+  foreach geometry [[$inst findITerm $pin] getGeometries] {
+    lassign $geometry pin_layer rect
+    if { [$pin_layer getName] eq "TopMetal2" && [$rect xMin] < $rail_x1 && [$rect xMax] > $rail_x0 } {
+      set rail_x0 [expr { max($rail_x0, [$rect xMin]) }]
+      set rail_x1 [expr { min($rail_x1, [$rect xMax]) }]
+    }
+  }
   if { $west } {
     set x0 $rail_x0
     set x1 [$ring xMax]

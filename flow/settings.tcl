@@ -148,6 +148,8 @@ proc write_stage { name } {
 
 # floorplan
 set core_utilization 0.53
+set frozen_core_width 1694.88
+set frozen_core_height 2256.66
 set core_aspect_ratio [expr { 2130.0 / 1600.0 }]
 set tree_and_repair_allowance 1.15
 set ring_gap 60.0
