@@ -1,26 +1,26 @@
 source [file dirname [info script]]/settings.tcl
 source $flow_dir/corners.tcl
 
-# func first, then capture for hold alone: in capture the capture and host registers run on the tester clock
-# through trees of their own, whose skew to the core trees the placement estimate read 0.5 ns too small at the fast
-# corner, which left 16 to 23 hold misses into the core trees in shift and capture at sign-off (route-10). The
-# capture session reads the extraction of the database before the func ECO, on which the nets that the func ECO
-# changed have no wires.
+# func first, then capture: in capture the capture and host registers run on the tester clock through trees of
+# their own, whose skew to the core trees the placement estimate read 0.5 ns too small at the fast corner, which
+# left 16 to 23 hold misses into the core trees in shift and capture at sign-off (route-10). The capture session
+# reads a new extraction, so it also sees the nets that the func ECO routed again, two of which sign-off found
+# just over their slew limit (route-10).
 set mode [expr { [info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func" }]
+set stage [expr { $mode eq "func" ? "11_final" : "final" }]
+read_corner_stage $stage
 if { $mode eq "func" } {
-  read_corner_stage 11_final
   read_tree_constraints
   set_aside_divided_clocks
 } else {
-  read_corner_stage final
   set ::env(FLOW_SDC) $::env(CONSTRAINTS_DIR)/$mode.sdc
   read_tree_constraints
   set_false_path -from [get_clocks out_clk]
   set_false_path -to [get_clocks out_clk]
 }
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-read_spef -corner slow $build_dir/11_final_slow.spef
-read_spef -corner fast $build_dir/11_final_fast.spef
+read_spef -corner slow $build_dir/${stage}_slow.spef
+read_spef -corner fast $build_dir/${stage}_fast.spef
 report_stage "routed $mode"
 file mkdir $build_dir/reports
 
@@ -55,18 +55,13 @@ proc larger_cell { master } {
   return ""
 }
 
-# the extraction of sign-off reads a little above the flow's, so pins within 5% of the cells' slew limit count.
-# Clock pins are left alone: upsizing the clock buffer of a slow register pin (route-10b) moved its leaf's arrival
-# and cost the frame buffer's read mux 0.37 ns of setup.
+# Clock pins are left alone, and so are pins under their limit: upsizing the clock buffer of a slow register pin and
+# buffering drivers within 5% of the slew limit (route-10b, route-10c) moved a clock leaf and added stages to the
+# frame buffer's read mux, which cost it 0.37 ns of setup.
 set upsize [dict create]
 set rebuffer [dict create]
-set violators {}
-if { $mode eq "func" } {
-  report_electrical routed
-  set_max_transition [expr { 0.95 * 2.5074 }] [current_design]
-  set violators [concat [electrical_violators -max_slew] [electrical_violators -max_capacitance]]
-}
-foreach pin_name [lsort -unique $violators] {
+report_electrical "routed $mode"
+foreach pin_name [lsort -unique [concat [electrical_violators -max_slew] [electrical_violators -max_capacitance]]] {
   set pin [get_pins -quiet $pin_name]
   if { $pin ne "" && [get_property $pin direction] ne "output" } {
     set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]

@@ -8,13 +8,3 @@ check_placement -verbose
 report_design_area
 
 write_stage 11_final
-
-# the extraction drops the router's patches from the wires, so it runs on the written database's copy, and its
-# nominal capacitance is scaled to each corner as the estimates are
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set slow_scale [dict get $wire_cap_scale slow]
-adjust_rc -cc_factor $slow_scale -gndc_factor $slow_scale
-write_spef $build_dir/11_final_slow.spef
-set fast_scale [expr { [dict get $wire_cap_scale fast] / $slow_scale }]
-adjust_rc -cc_factor $fast_scale -gndc_factor $fast_scale
-write_spef $build_dir/11_final_fast.spef

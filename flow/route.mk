@@ -43,11 +43,14 @@ $(flow_build)/9_groute.odb: $(flow_build)/8_repair.odb \
 $(flow_build)/10_route.odb: $(flow_build)/9_groute.odb $(call content,detail_route,flow/detail_route.tcl)
 	$(call run_route_stage,detail_route,detail_route)
 
-$(flow_build)/11_final.odb: $(flow_build)/10_route.odb $(call content,finish,flow/finish.tcl)
+$(flow_build)/11_final.odb: $(flow_build)/10_route.odb $(call content,finish,flow/finish.tcl flow/extract.tcl)
 	$(call run_route_stage,finish,finish)
+	$(call run_route_stage,extract,extract_finish,EXTRACT_STAGE=11_final)
 
-$(FINAL_ODB): $(flow_build)/11_final.odb $(call content,eco,flow/eco.tcl)
+# the capture session reads the extraction of the func ECO's result
+$(FINAL_ODB): $(flow_build)/11_final.odb $(call content,eco,flow/eco.tcl flow/extract.tcl)
 	$(call run_route_stage,eco,eco)
+	$(call run_route_stage,extract,extract_eco,EXTRACT_STAGE=final)
 	$(call run_route_stage,eco,eco_capture,ECO_MODE=capture)
 
 # stream with the kit's layer map and cell layouts, then the seal ring into the top cell, then the fill. The kit's
