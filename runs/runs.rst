@@ -149,3 +149,33 @@ standard cells without fill, with macros and pads left out.
      - 0 (router)
      - not recorded
      - :doc:`route_8`
+   * - route-9
+     - 3baefb1 (first form)
+     - global route, stopped
+     - -0.19 (global route)
+     - -0.43
+     - -0.045 (fast)
+     - 11
+     - not reached
+     - not recorded
+     - :doc:`route_9`
+   * - route-10
+     - 9415889 (ECO of 9415889); ECO trials 10b, 10c, 10d on its database
+     - GDS with seal ring and fill; whole sign-off
+     - +0.061 (sign-off)
+     - 0
+     - -0.082 (shift and capture, slow)
+     - 0
+     - 2 TopMetal2 notches; 0 router violations
+     - 1,117,663
+     - :doc:`route_10`
+   * - rtl-1
+     - 3baefb1, and a keep attribute on a placed database
+     - RTL comparison only
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not checked
+     - not recorded
+     - :doc:`rtl_1`
