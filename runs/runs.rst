@@ -179,3 +179,13 @@ standard cells without fill, with macros and pads left out.
      - not checked
      - not recorded
      - :doc:`rtl_1`
+   * - final-1
+     - b843440, fresh clone, make signoff
+     - GDS with seal ring and fill; whole sign-off and own scripts
+     - +0.078 (sign-off)
+     - 0
+     - +0.073 (fast, every mode)
+     - 0
+     - 0 (router)
+     - 1,116,799
+     - :doc:`final_1`

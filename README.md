@@ -16,36 +16,27 @@ in `runs/runs.rst`; `runs/routed.png` is the large picture of the routed chip.
 
 ## Status
 
-The chip is **not signed off**. The figures below come from run route-10 (flow of commit 9415889, whole
-sign-off on its routed, sealed and filled GDS) unless a row names another run. Route-10 passed 22 checks. It
-failed or left open:
+The chip is **not signed off**. The run of record is final-1: `make signoff` in a fresh clone of commit b843440
+with an empty build folder (runs/final_1.rst). Its figures below name it; a row that names another run gives a
+figure that final-1 has not yet reported.
 
-- hold in shift and capture mode, by up to 0.082 ns on 16 to 23 paths from the capture registers into the core
-  trees, which the placement estimate could not see;
-- slew at two pins of one net, 2.513 ns against 2.507 ns, a net that the ECO had routed again;
-- clock slew at one register, 150.61 ps against 150 ps at the typical corner;
-- one antenna net at a ratio of 205.5 against 200;
-- two TopMetal2 notches (TM2.b) where the west and east VDD straps met their pads;
-- the outline goals, because the floorplan recomputed the core from the later netlist (1,693.92 um wide);
-- the RTL comparison (below) and the record.
-
-Commits eb30ac4 and b843440 address all but the RTL comparison and the clock slew: the frozen outline is fixed in
-the floorplan, the VDD straps end flush with the pads' TopMetal2, the ECO runs a second session in capture mode
-on a new extraction that repairs hold and the drivers still over their limits, and antenna repair repeats. A
-`make signoff` of commit b843440 in a fresh clone is the run of record for those; its result is not in this
-README yet.
-
-Closed since route-8 and shown on route-10: the state and map macros' outputs are under their 64 fF limit (route-8:
-up to 124 fF) with their read registers placed in front of the pins, the BIST address and write data pins of the
-frame buffers are within their slew limits (route-8: 0.89 ns against 0.595 ns) through a buffer at each macro's
-pin edge, the west and east supply pads have straps of their own, and every filler shape is on the 5 nm grid with
-TopMetal1 and TopMetal2 filled (DRC clean but for the two notches above).
-
-Open in `signoff/pending`:
+On final-1's database sign-off met setup and hold in func, bist, shift and capture at the slow, typical and fast
+corners, every slew and capacitance limit, the antenna rule, the outline goals, IR drop, the bench, gate-level
+simulation, coverage, mutants, equivalence with synthesis, crossings and structure. Two items stay open in
+`signoff/pending`:
 
 - rtl: the comparison proves the despread control's code table since synthesis keeps its address register
   (`-nordff`), but synthesis ties the low bit of each track level, a register without reset that is only ever
-  loaded with 1, and the 84 registers that it reaches cannot be decided (runs/rtl_1.rst, two attempts).
+  loaded with 1, and the 84 registers that it reaches cannot be decided (runs/rtl_1.rst, two attempts);
+- clocks: one frame-buffer read register's clock pin at 185.26 ps against 150 ps at the typical corner (route-10:
+  a different register at 150.61 ps), in a tree net that reaches into a frame-buffer channel.
+
+Closed since route-8 and shown on final-1: the state and map macros' outputs are under their 64 fF limit (route-8:
+up to 124 fF) with their read registers placed in front of the pins, the frame buffers' BIST address and write data
+pins are within their slew limits (route-8: 0.89 ns against 0.595 ns) through a buffer at each macro's pin edge,
+test-mode hold is repaired on the extracted routing (route-10: -0.082 ns), the west and east supply pads have
+straps of their own, every filler shape is on the 5 nm grid with TopMetal1 and TopMetal2 filled, and the core and
+die keep the frozen outline.
 
 **RTL freeze** is declared at commit bf2b39e. The core outline at 53% utilization, 1,694.88 by 2,256.66 um in a
 die of 2,455.20 by 3,020.22 um, is derived in the specification from the synthesized netlist of that commit, and
@@ -53,27 +44,28 @@ the limits hold it as the goals core_area_um2 and die_area_um2. The RTL has not 
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| sustained throughput, core cycles per interval at the output | at most 3,328 | 2,046 | sign-off bench, route-10 (9415889) |
-| latency, last chip at the input register to last decision at the output | at most 19,990 ns | 17,590 ns | sign-off bench, route-10 (9415889) |
-| setup in every mode, extracted, 5% OCV, all corners | no negative slack | +0.061 ns (slow corner, func and bist) | sign-off, route-10 (9415889) |
-| hold in every mode, extracted, all corners | no negative slack | func and bist +0.046 ns (fast corner); shift and capture -0.082 ns (slow corner) | sign-off, route-10 (9415889) |
-| output timing at the MAC (review finding R9) | no negative slack | setup +1.352 ns, hold +0.491 ns | sign-off, route-10 (9415889) |
-| clock slew at registers, typical corner | at most 150 ps | 150.61 ps at one register | sign-off, route-10 (9415889) |
-| slew and capacitance limits | none over | 2 slew misses at 2.513 ns (2.507 ns limit), 0 capacitance misses | sign-off, route-10 (9415889) |
-| static IR drop per rail, full load | at most 1.6% at the workload's power (2% at 1.25x) | 0.624% at 152.7 mW (sign-off) | sign-off, route-10 (9415889) |
-| core and die area goals | 3,824,500 to 3,825,000 and 7,415,000 to 7,415,500 um2 | 3,822,602 and 7,412,345 um2 | sign-off, route-10 (9415889) |
+| sustained throughput, core cycles per interval at the output | at most 3,328 | 2,046 | sign-off bench, final-1 (b843440) |
+| latency, last chip at the input register to last decision at the output | at most 19,990 ns | 17,590 ns | sign-off bench, final-1 (b843440) |
+| setup in every mode, extracted, 5% OCV, all corners | no negative slack | +0.078 ns (slow corner, func and bist, frame-buffer read mux) | sign-off, final-1 (b843440) |
+| hold in every mode, extracted, all corners | no negative slack | +0.073 ns (fast corner, every mode) | sign-off, final-1 (b843440) |
+| output timing at the MAC (review finding R9) | no negative slack | setup +1.604 ns, hold +0.346 ns | sign-off, final-1 (b843440) |
+| clock slew at registers, typical corner | at most 150 ps | 185.26 ps at one register | sign-off, final-1 (b843440) |
+| slew and capacitance limits | none over | none over | sign-off, final-1 (b843440) |
+| antenna | none over | none over | sign-off, final-1 (b843440) |
+| static IR drop per rail, full load | at most 1.6% at the workload's power (2% at 1.25x) | 0.62% VDD (7.43 mV), 0.61% VSS (7.37 mV) at 153.0 mW | sign-off, final-1 (b843440) |
+| static IR drop per rail at 1.25x, both workloads, own script | at most 2% | full load 0.74% (VDD 8.9 mV at 1.25 x 131.4 mW), shift 0.21% (VDD 2.5 mV at 1.25 x 36.7 mW) | ir-full and ir-shift, route-10 (9415889) |
+| core and die area goals | 3,824,500 to 3,825,000 and 7,415,000 to 7,415,500 um2 | 3,824,768 and 7,415,244 um2 | sign-off, final-1 (b843440) |
 | shift group share of scan flops | at most 30% | 25.0% each | floorplan check, route-10 (9415889) |
-| chain lengths | within 5% | 704 to 705 flops in 16 chains | floorplan check, route-10 (9415889) |
+| chain lengths | within 5% | 704 to 705 flops in 16 chains | scan-sim, route-10 (9415889) |
 | scan shift through every chain, no macro clocked in shift | 0 mismatches | 0 mismatches in 135,252 bits, 0 macro clock edges | scan-sim, route-10 (9415889) |
 | memory BIST on the final netlist | passes, and catches a fault | 14 macros clear; a stuck-at-1 cell in macro 10 flagged alone | mbist-sim, route-10 (9415889) |
 | control outputs known after reset, four-state | never unknown | out_valid, out_clk, spi_miso known in 1,524 samples | xcheck, route-10 (9415889) |
 | hold buffers | under 10% of cell area | 1.38% (944 buffers) | hold-area, route-10 (9415889) |
-| core utilization | 53% | 51.88% | utilization, route-10 (9415889) |
-| LVS | clean | clean (26 of 26 items) | sign-off, route-10 (9415889) |
-| DRC | clean | 2 TopMetal2 notches (TM2.b); every other rule clean, density included | sign-off, route-10 (9415889) |
-| fill density, worst window and global | at least 2 points inside every rule | Activ 39.4% (windows from 32.4%), GatPoly 17.2%, Metal1 54.8% (38.9%), Metal2 49.7% (28.5%), Metal3 51.6% (31.0%), Metal4 51.7% (36.0%), Metal5 53.4% (41.1%), TopMetal1 52.3%, TopMetal2 49.5% | the fill's own measurement, route-10 (9415889) |
-| antenna | none over | 1 net at 205.5 (200) | sign-off, route-10 (9415889) |
-| testbench on RTL and on the final netlist | every run passes | bench 16 of 16 items, gate-level 22 of 22 | sign-off bench and gatesim, route-10 (9415889) |
+| core utilization | 53% | 51.83% | sign-off placement, final-1 (b843440) |
+| LVS | clean | clean (26 of 26 items) | sign-off, final-1 (b843440) |
+| DRC | clean | clean on route-10 but for two TopMetal2 notches at the VDD straps, which b843440 changes; final-1 not yet reported | sign-off, route-10 (9415889) |
+| fill density, global and worst window | at least 2 points inside every rule | Activ 39.5% (windows from 32.7%), GatPoly 17.3%, Metal1 54.7% (38.9%), Metal2 49.6% (28.6%), Metal3 51.5% (31.1%), Metal4 51.7% (35.9%), Metal5 53.4% (41.0%), TopMetal1 52.3%, TopMetal2 49.5% | the fill's own measurement, final-1 (b843440) |
+| testbench on RTL and on the final netlist | every run passes | bench 16 of 16 items, gate-level 22 of 22 | sign-off bench and gatesim, final-1 (b843440) |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off mutants, route-10 (9415889) |
 | coverage, lines and branches | 90% | 98.7%, 96.7% | sign-off coverage, route-10 (9415889) |
 
@@ -97,8 +89,9 @@ Known weaknesses that are not failing items:
   see an uncontrolled phase.
 - `test_se` reaches every scan flop through buffers only, so it must be held low in func and bist mode.
 - With the read registers at the macros' pins, the frame buffer's read mux gathers its eight inputs along the whole
-  frame-buffer column; its setup slack is the chip's thinnest class (route-10: +0.030 ns on the ECO's extraction)
-  and depends on the ECO's buffering.
+  frame-buffer column; it holds the chip's worst setup slack (final-1: +0.078 ns at the slow corner), and the read
+  registers in the channels are clocked late (up to 4.0 ns against a core mean of 3.1 ns at the slow corner on
+  route-10), which both costs that path and widens the core tree's spread.
 - The spread of clock arrival within the gated trees is not designed (0.13 to 0.42 ns at the slow corner on
   route-8); a study on route-8's database estimated that removing it would save 35 to 45 hold buffers, at most
   about 80, against 944 in all, so the tree was left as it is.
@@ -124,8 +117,9 @@ Known weaknesses that are not failing items:
 Each Liberty model is written in a session of its own with only its corner loaded. `make views-test` breaks a
 copy of each kind of view (a truncated GDS and Liberty, a LEF pin dropped, a garbled SDC command, a misnamed port,
 a net dropped from a SPEF) and passes only if every read-back fails; on route-8's database it caught all six.
-`make views` ran on route-10's database with every read-back passing; the views of the final run are not yet
-listed here.
+`make views` ran on final-1's database with every read-back passing (abstract of 54 pins, west 27, east 22,
+south 10, north 11, obstructions on Metal1 to TopMetal2; GDS of 2,455.20 by 3,020.22 um; netlist of 168,235
+instances).
 
 ## Tools
 
