@@ -5,8 +5,9 @@ scdma_demod design review
 The findings below were raised against the plan before any design work, each with a failing case, and the plan
 was fixed before the specification was written. No requirement was eased. Five further cases, found after that review, are listed after the findings.
 The status column says whether the covering test or run has been run, with the commit it ran on. The bench runs
-are those of the sign-off command's bench check on RTL. The layout figures come from run route-5, routed to a
-sealed and filled GDS and judged by sign-off in every mode at the slow, typical and fast corners.
+are those of the sign-off command's bench check on RTL. The layout figures come from run final-1 (a fresh-clone
+``make signoff`` of commit b843440), routed to a sealed and filled GDS and judged by sign-off in every mode at the
+slow, typical and fast corners; where a row names route-5, final-1 has not changed the figure's standing.
 
 Findings of the plan review
 ===========================
@@ -106,8 +107,8 @@ Findings of the plan review
      - About 2.0 ns of planned delay on the data paths at the fast corner, judged from a falling data edge,
        which is about 4.2 ns at the slow corner and keeps over 2.5 ns of setup.
      - sign-off timing: output hold and setup on ``out_*`` at both corners, in func and bist
-     - met in route-5 (603e206), equal in func and bist: setup +1.647 ns at the slow corner (``out_data[14]``),
-       hold +0.380 ns at the fast corner (``out_data[1]``), with 125 planned delay cells
+     - met in final-1 (b843440), equal in func and bist: setup +1.604 ns at the slow corner (``out_data[14]``),
+       hold +0.346 ns at the fast corner (``out_data[0]``); route-5 had +1.647 ns and +0.380 ns
    * - R10
      - The early SRAM clock branch (about 0.66 ns after derates) plus clock-to-output (0.33 to 0.43 ns) against a
        data-input hold of 1.06 to 1.11 ns at the slow corner left -0.17 to -0.02 ns on the 576 frame-buffer data
@@ -116,8 +117,9 @@ Findings of the plan review
      - The data-input pins get small hold buffers (under 1% of cell area). Address and control pins rely on the
        branch skew.
      - sign-off hold at the slow corner; the hold-buffer area script
-     - met in route-5 (603e206): data-input hold +0.200 ns at the slow corner and +0.085 ns at the fast corner,
-       address and control hold +0.431 ns and +0.092 ns; hold buffers 1.14% of cell area
+     - met in final-1 (b843440), where no hold path in any mode is under +0.073 ns at the fast corner; route-5 had
+       data-input hold +0.200 ns (slow) and +0.085 ns (fast), address and control +0.431 ns and +0.092 ns, and
+       hold buffers at 1.14% of cell area
 
 Later cases
 ===========

@@ -189,3 +189,13 @@ standard cells without fill, with macros and pads left out.
      - 0 (router)
      - 1,116,799
      - :doc:`final_1`
+   * - release-1
+     - b843440 (final-1's database)
+     - release bars and the record
+     - +0.078 (sign-off)
+     - 0
+     - +0.073 (fast)
+     - 0
+     - clean
+     - 1,116,799
+     - :doc:`release_1`

@@ -63,7 +63,7 @@ the limits hold it as the goals core_area_um2 and die_area_um2. The RTL has not 
 | hold buffers | under 10% of cell area | 1.38% (944 buffers) | hold-area, route-10 (9415889) |
 | core utilization | 53% | 51.83% | sign-off placement, final-1 (b843440) |
 | LVS | clean | clean (26 of 26 items) | sign-off, final-1 (b843440) |
-| DRC | clean | clean on route-10 but for two TopMetal2 notches at the VDD straps, which b843440 changes; final-1 not yet reported | sign-off, route-10 (9415889) |
+| DRC | clean | clean, fill density included; 867 recommended-rule markers inside the pad cells not counted | sign-off release run, final-1 (b843440) |
 | fill density, global and worst window | at least 2 points inside every rule | Activ 39.5% (windows from 32.7%), GatPoly 17.3%, Metal1 54.7% (38.9%), Metal2 49.6% (28.6%), Metal3 51.5% (31.1%), Metal4 51.7% (35.9%), Metal5 53.4% (41.0%), TopMetal1 52.3%, TopMetal2 49.5% | the fill's own measurement, final-1 (b843440) |
 | testbench on RTL and on the final netlist | every run passes | bench 16 of 16 items, gate-level 22 of 22 | sign-off bench and gatesim, final-1 (b843440) |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off mutants, route-10 (9415889) |
@@ -100,6 +100,14 @@ Known weaknesses that are not failing items:
   netlist.
 - The kit's DRC marks 867 recommended-rule markers (Pad.fR, metal exit length) where each bond pad meets its I/O
   cell; sign-off does not count them, since they lie inside the pad cells.
+
+## Release 1.0
+
+Release 1.0 is not declared. `signoff run --release` on final-1's database (runs/release_1.rst), after `signoff
+run --record` had written `runs/signoff.csv` from the same database, passed 26 checks, the record included, and
+failed on the RTL comparison and the one register's clock slew above. Its DRC and electrical checks failed only on
+rows of the clone's pending list that b843440 still carried and that no longer apply: every rule and every limit
+passed.
 
 ## Hand-off views
 
