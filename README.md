@@ -18,9 +18,12 @@ in `runs/runs.rst`; `runs/routed.png` is the large picture of the routed chip.
 
 The chip is **not signed off**. The run of record is final-1: `make signoff` in a fresh clone of commit b843440
 with an empty build folder (runs/final_1.rst). Its figures below name it; a row that names another run gives a
-figure that final-1 has not yet reported.
+figure that final-1's own scripts do not report.
 
-On final-1's database sign-off met setup and hold in func, bist, shift and capture at the slow, typical and fast
+`make signoff` ended with `SIGNOFF FAIL ... 26 passed; failed: drc, electrical; open: rtl, clocks`, and every own
+script passed. The drc and electrical failures are rows of the clone's pending list, which b843440 still carried
+from earlier runs and which the head commit has since dropped: the deck passed all 863 rules with density, and no
+pin is over a limit. On final-1's database sign-off met setup and hold in func, bist, shift and capture at the slow, typical and fast
 corners, every slew and capacitance limit, the antenna rule, the outline goals, IR drop, the bench, gate-level
 simulation, coverage, mutants, equivalence with synthesis, crossings and structure. Two items stay open in
 `signoff/pending`:
@@ -53,21 +56,21 @@ the limits hold it as the goals core_area_um2 and die_area_um2. The RTL has not 
 | slew and capacitance limits | none over | none over | sign-off, final-1 (b843440) |
 | antenna | none over | none over | sign-off, final-1 (b843440) |
 | static IR drop per rail, full load | at most 1.6% at the workload's power (2% at 1.25x) | 0.62% VDD (7.43 mV), 0.61% VSS (7.37 mV) at 153.0 mW | sign-off, final-1 (b843440) |
-| static IR drop per rail at 1.25x, both workloads, own script | at most 2% | full load 0.74% (VDD 8.9 mV at 1.25 x 131.4 mW), shift 0.21% (VDD 2.5 mV at 1.25 x 36.7 mW) | ir-full and ir-shift, route-10 (9415889) |
+| static IR drop per rail at 1.25x, both workloads, own script | at most 2% | full load 0.75% (VDD 8.9 mV at 1.25 x 131.6 mW), random-fill shift 0.22% (VDD 2.6 mV at 1.25 x 36.7 mW); maps in runs/ir_full_routed.png and runs/ir_shift_routed.png | ir-full and ir-shift, final-1 (b843440) |
 | core and die area goals | 3,824,500 to 3,825,000 and 7,415,000 to 7,415,500 um2 | 3,824,768 and 7,415,244 um2 | sign-off, final-1 (b843440) |
-| shift group share of scan flops | at most 30% | 25.0% each | floorplan check, route-10 (9415889) |
-| chain lengths | within 5% | 704 to 705 flops in 16 chains | scan-sim, route-10 (9415889) |
-| scan shift through every chain, no macro clocked in shift | 0 mismatches | 0 mismatches in 135,252 bits, 0 macro clock edges | scan-sim, route-10 (9415889) |
-| memory BIST on the final netlist | passes, and catches a fault | 14 macros clear; a stuck-at-1 cell in macro 10 flagged alone | mbist-sim, route-10 (9415889) |
-| control outputs known after reset, four-state | never unknown | out_valid, out_clk, spi_miso known in 1,524 samples | xcheck, route-10 (9415889) |
-| hold buffers | under 10% of cell area | 1.38% (944 buffers) | hold-area, route-10 (9415889) |
-| core utilization | 53% | 51.83% | sign-off placement, final-1 (b843440) |
+| shift group share of scan flops | at most 30% | 25.0% each | floorplan check on the placed database, final-1 (b843440) |
+| chain lengths | within 5% | 704 to 705 flops in 16 chains | scan-sim, final-1 (b843440) |
+| scan shift through every chain, no macro clocked in shift | 0 mismatches | 0 mismatches in 135,252 bits over 5 loads, 4 unloads and 3 capture edges, 0 macro clock edges | scan-sim, final-1 (b843440) |
+| memory BIST on the final netlist | passes, and catches a fault | 14 macros clear after 2,569 core cycles; a stuck-at-1 cell in macro 10 flagged alone | mbist-sim, final-1 (b843440) |
+| control outputs known after reset, four-state | never unknown | out_valid, out_clk, spi_miso known in 1,524 samples | xcheck, final-1 (b843440) |
+| hold buffers | under 10% of cell area | 1.18% (810 buffers) | hold-area, final-1 (b843440) |
+| core utilization | 53% | 51.83% | utilization, final-1 (b843440) |
 | LVS | clean | clean (26 of 26 items) | sign-off, final-1 (b843440) |
-| DRC | clean | clean, fill density included; 867 recommended-rule markers inside the pad cells not counted | sign-off release run, final-1 (b843440) |
+| DRC | clean | clean, fill density included; 867 recommended-rule markers inside the pad cells not counted | sign-off, final-1 (b843440) |
 | fill density, global and worst window | at least 2 points inside every rule | Activ 39.5% (windows from 32.7%), GatPoly 17.3%, Metal1 54.7% (38.9%), Metal2 49.6% (28.6%), Metal3 51.5% (31.1%), Metal4 51.7% (35.9%), Metal5 53.4% (41.0%), TopMetal1 52.3%, TopMetal2 49.5% | the fill's own measurement, final-1 (b843440) |
 | testbench on RTL and on the final netlist | every run passes | bench 16 of 16 items, gate-level 22 of 22 | sign-off bench and gatesim, final-1 (b843440) |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off mutants, route-10 (9415889) |
-| coverage, lines and branches | 90% | 98.7%, 96.7% | sign-off coverage, route-10 (9415889) |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off mutants, final-1 (b843440) |
+| coverage, lines and branches | 90% | 98.7%, 96.7% | sign-off coverage, final-1 (b843440) |
 
 Known weaknesses that are not failing items:
 
@@ -90,16 +93,37 @@ Known weaknesses that are not failing items:
 - `test_se` reaches every scan flop through buffers only, so it must be held low in func and bist mode.
 - With the read registers at the macros' pins, the frame buffer's read mux gathers its eight inputs along the whole
   frame-buffer column; it holds the chip's worst setup slack (final-1: +0.078 ns at the slow corner), and the read
-  registers in the channels are clocked late (up to 4.0 ns against a core mean of 3.1 ns at the slow corner on
-  route-10), which both costs that path and widens the core tree's spread.
-- The spread of clock arrival within the gated trees is not designed (0.13 to 0.42 ns at the slow corner on
-  route-8); a study on route-8's database estimated that removing it would save 35 to 45 hold buffers, at most
-  about 80, against 944 in all, so the tree was left as it is.
+  registers in the channels are clocked late (up to 3.76 ns against a core mean of 3.24 ns at the slow corner on
+  final-1), which both costs that path and widens the core tree's spread.
+- The spread of clock arrival within the gated trees is not designed (see Clock tree).
 - The Liberty models of the hand-off views have no arcs for the MAC port (`out_clk`, `out_data`, `out_valid`),
   whose outputs launch from clocks defined on internal pins; integration must time that port from the SDC and
   netlist.
 - The kit's DRC marks 867 recommended-rule markers (Pad.fR, metal exit length) where each bond pad meets its I/O
   cell; sign-off does not count them, since they lie inside the pad cells.
+
+## Clock tree
+
+The project's clock report on final-1's database (`make clock-report`, on the extraction of the routed database
+before its ECO, 21 nets changed since; arrivals in ns from the clock pad, midway between early and late, without
+derates):
+
+| figure | slow corner | fast corner |
+|---|---|---|
+| core_clk registers, early taps left out (10,983 pins): min, mean, max | 3.061, 3.240, 3.758 | 1.294, 1.369, 1.663 |
+| main tree skew, early taps left out | 0.697 | 0.369 |
+| spread of the eight gated trees' means | 0.239 | 0.120 |
+| early taps on purpose: shift phase counter, divide-by-two register | 1.287, 1.281 | 0.521, 0.518 |
+| SRAM clock advance over the read registers, mean (min to max): frame buffers | 1.279 (0.889 to 1.712) | 0.579 (0.376 to 0.853) |
+| the same, modem state | 1.169 (0.993 to 1.354) | 0.506 (0.432 to 0.601) |
+| the same, allocation maps | 1.162 (1.076 to 1.370) | 0.493 (0.444 to 0.603) |
+| insertion at the port registers: adc_clk inputs, spi_sclk inputs, spi_miso | 1.948, 1.928, 1.937 | 0.798, 0.793, 0.796 |
+| insertion at the MAC port registers (out_clock_root) and at the out_clk pin | 3.048, 7.076 | 1.193, 2.877 |
+
+The latest registers are the frame buffers' read registers in their channels, under `g_group[0]` (spread 0.468 ns
+within that tree at the slow corner); the other gated trees spread by 0.05 to 0.28 ns. The spread is not designed.
+A study on route-8's database put the hold buffers that a zero-spread tree would save at 35 to 45, at most about
+80, of the 810 that final-1 holds (1.18% of cell area), so the tree was left as it is.
 
 ## Release 1.0
 
