@@ -8,11 +8,10 @@ west edge and decisions leave to the MAC on the east edge. The host's SPI port i
 clock, reset and test controls enter on the north edge. The function behind the ports is given in *scdma_demod
 specification*, and the ports, frames and registers in *scdma_demod interface*.
 
-The chip is not signed off. Every figure names its run. Run route-8 is the flow of commit 5181111 with the
-finish and ECO stages of a9e3fd0, and its final database is the newest. Run eco-1 is route-5's routed database
-(commit 603e206) taken through the finish, ECO and GDS stages of commit 1418aee. Figures marked as measured on
-route-8 were taken from route-8's final database for this manual, as described under Clock insertion, and the
-final run's figures replace them.
+The chip is not signed off (see Known weaknesses). Every figure names its run. Run final-1 is a ``make signoff``
+of commit b843440 in a fresh clone, and its final database is the newest. Run route-10 is the flow of commit
+9415889 with its whole sign-off. Figures marked as measured on final-1 were taken from final-1's final database
+for this manual, as described under Clock insertion.
 
 
 Pad ring
@@ -20,7 +19,7 @@ Pad ring
 
 The pad cells are 80 um wide and 180 um deep. A 70 um bond pad stands outside each cell, and the seal ring
 outside the bond pads. The tables give each pad's centre along its side in um from the die's south-west corner,
-as y on the west and east sides and as x on the north and south sides, read from route-8's placed database. The
+as y on the west and east sides and as x on the north and south sides, read from final-1's final database. The
 west and east pads share one grid of 83 um slots, so bit k of ``adc_data`` and bit k of ``out_data`` (the scan
 input and output of chain k) stand level. The east side leaves slots 1, 2 and 23 to 25 empty.
 
@@ -160,8 +159,7 @@ ring's own rails run through all cells by abutment.
    * - VDD
      - north 2, south 2, west 1, east 1
      - 1.2 V (1.08 to 1.32 V)
-     - Core ring on TopMetal1 and TopMetal2. Each north and south pad has a 20 um strap of its own to the ring.
-       The west and east pads reach the ring through the ring's pad connection.
+     - Core ring on TopMetal1 and TopMetal2. Each pad has a 20 um strap of its own to the ring.
    * - VSS
      - north 2, south 2, west 1, east 1
      - 0 V
@@ -214,19 +212,25 @@ the tester clock (see Scan). The clock structure is given in *scdma_demod specif
 Clock insertion
 ---------------
 
-The insertion delays below were measured on route-8's final database with OpenSTA (OpenROAD), one corner per
+The insertion delays below were measured on final-1's final database with OpenSTA (OpenROAD), one corner per
 session, with the kit's Liberty for that corner (standard cells, I/O cells and SRAMs), the func constraints,
-propagated clocks and the finish stage's extracted parasitics scaled as sign-off scales them
-(``11_final_slow.spef``, ``11_final_fast.spef``). Figures are the rising arrival at the register clock pins, from
-the clock at the pad cell's pad pin, with the 5% derates of the constraints removed. The input is driven as the
-constraints drive it (``sg13g2_buf_4``).
+propagated clocks and the flow's extraction of the ECO stage, scaled to each corner as sign-off scales it (1.12
+at slow, 0.88 at fast, ``final_slow.spef`` and ``final_fast.spef``). Figures are the rising arrival at the
+register clock pins, from the clock at the pad cell's pad pin, with the 5% derates of the constraints removed.
+The input is driven as the constraints drive it (``sg13g2_buf_4``).
 
-The parasitics were written before the ECO. The drivers that they leave without parasitics are the ports and the
-output pads, which reach their pins without routed wire, the clock tree's 233 dummy loads and the four hold
-buffers that the ECO added. Seven nets are partly annotated, namely the inputs of those buffers and three address
-nets with antenna diodes. None of them lies on a clock or port path measured here.
+The ECO runs in two sessions, func mode and then capture mode, and the parasitics were extracted between them.
+The capture session afterwards upsized one driver, buffered two, added three hold buffers and routed 26 nets
+again. The drivers that the parasitics leave without wire are the 31 input ports and the 19 output pads, which
+reach their pins without routed wire, the clock tree's 301 dummy loads, and the three hold buffers and two
+buffered drivers of the capture session. Six nets are partly annotated, namely the outputs of the capture
+session's two new buffers, the outputs of the input registers of ``adc_data[2]``, ``adc_data[7]`` and
+``adc_data[8]``, which now drive its hold buffers, and one frame-buffer read data net with an antenna diode. None
+of them lies on a clock or port path measured here, since a path from ``adc_data`` ends at its input register.
+With the corner SPEF of the hand-off views instead, a new extraction of the final database after both sessions,
+no timing figure measured on final-1 for this manual moves by more than 0.004 ns.
 
-.. list-table:: Clock insertion, measured on route-8 (ns)
+.. list-table:: Clock insertion, measured on final-1 (ns)
    :header-rows: 1
    :widths: 14 42 10 17 17
 
@@ -238,57 +242,57 @@ nets with antenna diodes. None of them lies on a clock or port path measured her
    * - core_clk
      - through the pad cell (pad to core side)
      - 1
-     - 0.197
-     - 0.068
+     - 0.288
+     - 0.085
    * - core_clk
      - divide-by-two register and shift phase counter (raw clock)
      - 3
-     - 0.82
-     - 0.35
+     - 1.02 to 1.03
+     - 0.41
    * - core_clk
      - SRAM clock pins
      - 14
-     - 1.718 to 1.894
-     - 0.748 to 0.854
+     - 1.760 to 1.935
+     - 0.703 to 0.821
    * - core_clk
      - flops behind the group and unit clock gates
-     - 10,990
-     - 2.441 to 3.075, mean 2.627
-     - 1.051 to 1.392, mean 1.135
+     - 10,983
+     - 2.805 to 3.539, mean 2.983
+     - 1.189 to 1.580, mean 1.264
    * - core_clk_div2
      - output registers at the east pads (from ``core_clk``)
      - 17
-     - 2.850 to 2.858
-     - 1.100 to 1.104
+     - 2.802 to 2.814
+     - 1.093 to 1.098
    * - adc_clk
      - through the pad cell
      - 1
-     - 0.221
-     - 0.071
+     - 0.255
+     - 0.077
    * - adc_clk
      - input registers at the west pads
      - 22
-     - 1.714 to 1.740
-     - 0.698 to 0.728
+     - 1.687 to 1.698
+     - 0.690 to 0.699
    * - adc_clk
      - every flop on ``adc_clk``
      - 209
-     - 1.415 to 1.746
-     - 0.576 to 0.729
+     - 1.377 to 1.701
+     - 0.556 to 0.701
    * - spi_sclk
      - through the pad cell
      - 1
-     - 0.264
-     - 0.082
+     - 0.258
+     - 0.079
    * - spi_sclk
      - every flop on ``spi_sclk``
      - 62
-     - 1.645 to 1.678
-     - 0.682 to 0.701
+     - 1.652 to 1.689
+     - 0.679 to 0.697
 
-The SRAM clock pins lead the flops by about 0.84 ns at the slow corner, as planned for the read path. The 11,278
-scan flops are the 10,990 on ``core_clk`` gates together with the flops on ``adc_clk``, ``spi_sclk`` and
-``core_clk_div2``.
+The SRAM clock pins lead the flops by about 1.15 ns at the slow corner (the means of both), as planned for the
+read path. The 11,271 scan flops are the 10,983 on ``core_clk`` gates together with the flops on ``adc_clk``,
+``spi_sclk`` and ``core_clk_div2``.
 
 Forwarded out_clk
 -----------------
@@ -298,7 +302,7 @@ edge leaves on ``out_clk``. The data paths carry planned delay so that the data 
 ``out_clk`` at the MAC, which takes them on the next rising edge with 6.8 ns of setup and 1.0 ns of hold into
 10 pF. The data must therefore change between 1.0 ns and 8.224 ns after ``out_clk`` rises at the pins.
 
-.. list-table:: out_clk and the decisions at the pins, route-8 (ns)
+.. list-table:: out_clk and the decisions at the pins, final-1 (ns)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -306,30 +310,31 @@ edge leaves on ``out_clk``. The data paths carry planned delay so that the data 
      - slow
      - fast
    * - ``out_clk`` rising after ``core_clk`` rising at the pins, measured
-     - 6.87 to 6.97
-     - 2.77 to 2.81
+     - 6.79 to 6.84
+     - 2.76 to 2.78
    * - ``out_clk`` high time of its 15.024 ns period, measured
-     - 6.74
-     - 7.04
+     - 6.86
+     - 7.07
    * - ``out_clk`` transition at the pin, rising and falling, measured
      - 3.75 and 3.55
      - 1.73 and 1.61
    * - ``out_data`` and ``out_valid`` change after ``out_clk`` rising at the pins, measured
-     - 4.69 to 5.75
-     - 1.77 to 2.41
+     - 4.62 to 5.61
+     - 1.68 to 2.33
    * - setup slack at the MAC, with 5% derates and 225 ps uncertainty, measured
-     - +1.558 (``out_valid``)
-     - +5.301 (``out_data[8]``)
+     - +1.604 (``out_data[14]``)
+     - +5.338 (``out_data[14]``)
    * - hold slack at the MAC, with 5% derates and 50 ps uncertainty, measured
-     - +2.989 (``out_data[6]``)
-     - +0.455 (``out_data[9]``)
-   * - the same slacks from sign-off on route-8
-     - setup +1.558, hold +2.989
-     - setup +5.297, hold +0.454
+     - +2.834 (``out_data[0]``)
+     - +0.335 (``out_data[0]``)
+   * - the same slacks from route-10's sign-off, on route-10's database
+     - setup +1.352, hold +3.084
+     - setup +5.154, hold +0.491
 
-The arrivals and transitions are nominal (derates removed) and the slacks use the constraints as written. The
-hold margin at the fast corner is the tight one. It rests on the planned delay of the data paths and on the
-16 mA pad falling faster than it rises.
+The arrivals and transitions are nominal (derates removed) and the slacks use the constraints as written. Each
+range runs from the min analysis to the max analysis of the constraints' input drive, and each arrival is taken
+against the clock edge of its own analysis. The hold margin at the fast corner is the tight one. It rests on the
+planned delay of the data paths and on the 16 mA pad falling faster than it rises.
 
 Output pads at 10 pF
 --------------------
@@ -338,8 +343,8 @@ Every output uses ``sg13g2_IOPadOut16mA`` into the board's 10 pF. The kit's Libe
 less (2.10 pF at the slow corner), but its delay and transition tables reach from 1 to 15 pF of load and from
 0.02 to 2.5 ns of input transition. At 10 pF the timer therefore reads the tables rather than extrapolating
 them, and sign-off holds these pad pins to the tables' range instead of the capacitance limit. The core side of
-the pads (``c2p``) sees 0.35 to 0.64 ns of transition on the data and ``spi_miso`` and 1.25 ns on ``out_clk`` at
-the slow corner (measured on route-8), within its limit of 2.5 ns. The pad pin has no transition limit of its
+the pads (``c2p``) sees 0.35 to 0.82 ns of transition on the data and ``spi_miso`` and 1.07 ns on ``out_clk`` at
+the slow corner (measured on final-1), within its limit of 2.5 ns. The pad pin has no transition limit of its
 own, so the library's default of 1.2 ns applies to it, and the edge into 10 pF is slower than that at every
 corner. The MAC and the host must accept edges of up to 3.75 ns (10% to 90%).
 
@@ -389,7 +394,7 @@ corner. It would give faster edges, but hardly less delay, and the timing at the
 Port timing
 -----------
 
-.. list-table:: Worst slack at the signal pins, measured on route-8 with the func constraints (ns)
+.. list-table:: Worst slack at the signal pins, measured on final-1 with the func constraints (ns)
    :header-rows: 1
    :widths: 22 34 22 22
 
@@ -399,20 +404,20 @@ Port timing
      - hold, fast
    * - ``adc_data``, ``adc_sync``, ``adc_frame``
      - arrive 1.0 to 5.5 ns after ``adc_clk`` rises
-     - +4.150 (``adc_data[10]``)
-     - +0.969 (``adc_data[2]``)
+     - +3.701 (``adc_data[17]``)
+     - +1.087 (``adc_frame``)
    * - ``spi_mosi``, ``spi_cs_n``
      - 22 ns of the 50 ns period, 1.0 ns hold
-     - +25.270 (``spi_cs_n``)
-     - +0.832 (``spi_mosi``)
+     - +25.560 (``spi_cs_n``)
+     - +0.863 (``spi_mosi``)
    * - ``spi_miso``
      - 22 ns, 10 pF
-     - +19.172
-     - +1.631
+     - +18.863
+     - +1.676
    * - ``out_data``, ``out_valid``
      - 6.8 ns setup and 1.0 ns hold at the MAC, 10 pF
-     - +1.558 (``out_valid``)
-     - +0.455 (``out_data[9]``)
+     - +1.604 (``out_data[14]``)
+     - +0.335 (``out_data[0]``)
 
 ``rst_n`` is bounded to one core period (7.512 ns) inside the chip in func and bist and to 40 ns in scan, and
 ``test_mode`` and ``test_se`` are static in each mode.
@@ -597,19 +602,19 @@ Test
      - 133.12 MHz
      - ``rst_n`` pulsed low to start. ``spi_cs_n`` high. Result on ``out_valid`` and ``out_data``.
 
-``test_se`` must be low in func and bist. It drives the scan enable of all 11,278 scan flops directly through
-buffers, so a high ``test_se`` shifts the chains in any mode. *scdma_demod interface* (section Ports) calls it
-ignored outside scan and *scdma_demod specification* (section Clocks) lets it take any value in func and bist,
-which the netlist does not bear out. Sign-off times func and bist with ``test_se`` low.
+``test_se`` must be held low in func and bist mode. It reaches the scan enable of all 11,271 scan flops through
+buffers only, with no gating by the mode (final-1), so a high ``test_se`` shifts the chains in any mode and the
+chip loses its state. Sign-off times func and bist with ``test_se`` low and compares the RTL with the layout only
+with ``test_se`` low.
 
 Scan
 ----
 
-Full scan has 16 chains through 11,278 flops. Chain k (0 to 15) begins at the input register of ``adc_data[k]``
-and ends at the output register of ``out_data[k]``. The chain file of route-8 (``chains.txt`` of the flow) lists
+Full scan has 16 chains through 11,271 flops. Chain k (0 to 15) begins at the input register of ``adc_data[k]``
+and ends at the output register of ``out_data[k]``. The chain file of final-1 (``chains.txt`` of the flow) lists
 each chain's flops in order with their shift group.
 
-.. list-table:: Chains, route-8
+.. list-table:: Chains, final-1
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -617,11 +622,11 @@ each chain's flops in order with their shift group.
      - scan input
      - scan output
      - flops
-   * - 0 and 8
+   * - 0, 1, 3, 5, 7, 8, 10, 12 and 14
      - ``adc_data[k]``
      - ``out_data[k]``
      - 704
-   * - 1 to 7 and 9 to 15
+   * - 2, 4, 6, 9, 11, 13 and 15
      - ``adc_data[k]``
      - ``out_data[k]``
      - 705
@@ -631,7 +636,7 @@ of its group. In shift a two-bit phase counter on the raw tester clock opens one
 east group first, so each group shifts at 25 MHz and the groups' edges are 10 ns apart. A chain crosses only from
 group g to group g + 1, which shifts one tester cycle earlier, so no lockup latch is needed.
 
-.. list-table:: Shift groups, route-8
+.. list-table:: Shift groups, final-1
    :header-rows: 1
    :widths: 10 26 12 28 24
 
@@ -641,23 +646,23 @@ group g to group g + 1, which shifts one tester cycle earlier, so no lockup latc
      - pulses on tester cycle of each step
      - timing clock
    * - 3
-     - 1,606 to 2,067 (east)
-     - 2,820
+     - 1,587 to 2,067 (east)
+     - 2,818
      - 1st (0 ns)
      - ``shift_clk3``
    * - 2
-     - 1,362 to 1,606
-     - 2,819
+     - 1,349 to 1,588
+     - 2,818
      - 2nd (10 ns)
      - ``shift_clk2``
    * - 1
-     - 925 to 1,366
-     - 2,820
+     - 903 to 1,351
+     - 2,818
      - 3rd (20 ns)
      - ``shift_clk1``
    * - 0
-     - 389 to 925 (west)
-     - 2,819
+     - 389 to 902 (west)
+     - 2,817
      - 4th (30 ns)
      - ``shift_clk0``
 
@@ -703,7 +708,7 @@ first load, so its three capture edges (one capture, then two) see the phases 0,
      - Repeat from step 2, unloading the capture while the next pattern loads. Keep ``rst_n`` high throughout.
 
 ``test_se`` is held constant in each mode's timing, so the change between shift and capture is not timed. On
-route-8's final netlist the scan simulation compared 135,336 bits over five loads, four unloads and three capture
+route-10's final netlist the scan simulation compared 135,252 bits over five loads, four unloads and three capture
 edges with no mismatch, and counted no SRAM clock edge in shift.
 
 Memory BIST
@@ -723,7 +728,7 @@ configuration reset in bist mode. The algorithm is given in *scdma_demod specifi
    * - 2
      - Pulse ``rst_n`` low. The BIST starts when the core leaves reset.
    * - 3
-     - Wait for ``out_valid`` high. On route-8's final netlist done came within 2,569 core cycles (19.3 us)
+     - Wait for ``out_valid`` high. On route-10's final netlist done came within 2,569 core cycles (19.3 us)
        after ``rst_n`` rose.
    * - 4
      - Read the result word on ``out_data``, or STATUS[4] (done) and STATUS[5] (any fail) over SPI. It stays
@@ -746,7 +751,7 @@ configuration reset in bist mode. The algorithm is given in *scdma_demod specifi
    * - [7] to [0]
      - frame buffers of channels 7 to 0
 
-A passing chip shows 0x4000. On route-8's final netlist the good run gave 0x4000, and a stuck-at-1 cell in macro
+A passing chip shows 0x4000. On route-10's final netlist the good run gave 0x4000, and a stuck-at-1 cell in macro
 10 (address 90, bit 5) gave 0xC400, with only bit 10 among the macro flags.
 
 
@@ -767,29 +772,67 @@ testbench's sustained run. Shift has the chains randomly filled at 25 MHz per gr
      - run
    * - full load
      - power, typical corner
-     - 149.8 mW, of which 52.3 mW in the clock network, 10.4 mW in the SRAMs and 21.3 mW in the pad cells
-     - sign-off, route-8
+     - 152.7 mW, of which 55.0 mW in the clock network, 10.4 mW in the SRAMs and 21.3 mW in the pad cells
+     - sign-off, route-10
    * - full load
      - static drop at the workload's power (limit 1.6%)
-     - VDD 7.24 mV (0.603%), VSS 7.28 mV (0.607%)
-     - sign-off, route-8
+     - VDD 7.36 mV (0.613%), VSS 7.49 mV (0.624%)
+     - sign-off, route-10
    * - full load
-     - power, and static drop at the workload's power
-     - 151.7 mW, worst 0.61%
-     - sign-off, eco-1
-   * - full load
-     - static drop at 1.25 times 130.4 mW (limit 2%)
-     - VDD 8.8 mV (0.73%), VSS 8.1 mV (0.67%)
-     - ir-full, route-5
+     - static drop at 1.25 times 131.4 mW of core power (limit 2%)
+     - VDD 8.9 mV (0.74%), VSS 8.3 mV (0.69%)
+     - ir-full, route-10
    * - shift, random fill
-     - static drop at 1.25 times 36.8 mW (limit 2%)
-     - VDD 2.5 mV (0.21%), VSS 2.3 mV (0.19%)
-     - ir-shift, route-5
+     - static drop at 1.25 times 36.7 mW (limit 2%)
+     - VDD 2.5 mV (0.21%), VSS 2.4 mV (0.20%)
+     - ir-shift, route-10
 
 The sign-off power takes its activity from a simulation without cell delays, so glitch power is left out, and
 its IR analysis leaves out the pads' own current and the IOVDD and IOVSS nets. The drop peaks over the despread
-and correction logic east of the frame-buffer column, farthest from the north and south supply pads (route-5).
-The shift workload has not been analysed on route-8.
+and correction logic east of the frame-buffer column, farthest from the north and south supply pads (route-10).
+
+
+Hand-off views
+==============
+
+``make views`` writes the views of the chip into ``build/views/`` from the database that ``make signoff``
+judged, with no step by hand, and reads each one back in the tool that consumes it.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - view
+     - file
+     - read back by
+   * - GDS with seal ring and fill, the sign-off GDS
+     - ``scdma_demod.gds``
+     - KLayout, as one top cell of the die's size with no cell lacking layout
+   * - LEF abstract with the outline, the pins by side and obstructions on every routing layer
+     - ``scdma_demod.lef``
+     - OpenROAD, with the kit's LEFs and the netlist
+   * - Liberty models, func mode
+     - ``scdma_demod_slow_1p08V_125C.lib``, ``scdma_demod_typ_1p20V_25C.lib``,
+       ``scdma_demod_fast_1p32V_m40C.lib``
+     - OpenSTA, with the netlist, each mode's SDC and the corner's SPEF
+   * - netlist, without and with supply pins
+     - ``scdma_demod.v``, ``scdma_demod_supplies.v``
+     - OpenROAD
+   * - SPEF at each corner
+     - ``scdma_demod_slow_1p08V_125C.spef``, ``scdma_demod_typ_1p20V_25C.spef``,
+       ``scdma_demod_fast_1p32V_m40C.spef``
+     - OpenSTA
+   * - SDC of each mode as the final timing reads it
+     - ``scdma_demod_func.sdc``, ``scdma_demod_bist.sdc``, ``scdma_demod_shift.sdc``,
+       ``scdma_demod_capture.sdc``
+     - OpenSTA
+
+The SPEF files are a new extraction of the final database, scaled to each corner as the flow's own extraction
+is. Each Liberty model was written in a session with only its corner loaded. The models have no arcs for the MAC
+port (``out_clk``, ``out_data``, ``out_valid``), because its outputs launch from clocks defined on internal pins,
+so a system that uses them must time that port from the netlist, the SPEF and the func SDC, as under Forwarded
+out_clk. ``make views-test`` breaks a copy of each kind of view and passes only if every read-back then fails.
+``make views`` ran on route-10's database with every read-back passing.
 
 
 Rules the chip relies on
@@ -817,8 +860,8 @@ lists the crossings among them but does not time them.
        is faster than ``adc_clk``.
    * - capture reset only after the last word of any interval in decode
      - Capture restarts at frame-buffer half 0, which an interval still in decode may need.
-   * - ``test_se`` low in func and bist
-     - It is the scan enable of every scan flop.
+   * - ``test_se`` held low in func and bist mode
+     - It reaches the scan enable of every scan flop through buffers only, so a high level shifts the chains.
    * - ``rst_n`` high through shift and capture after the scan reset
      - In scan every reset pin of the core is ``rst_n`` itself, bounded only to 40 ns.
    * - the divider's phase modelled in capture patterns
@@ -831,23 +874,23 @@ lists the crossings among them but does not time them.
 Known weaknesses
 ----------------
 
-* The chip is not signed off. On route-8 sign-off met setup, hold and clock slew in every mode. At the slow
-  corner 29 pins stay over their slew limit (worst 0.889 ns against 0.595 ns at the frame buffers' BIST address
-  pins) and 24 over their capacitance limit (worst 124.3 fF against 64 fF at the outputs of modem state word 0).
-  The DRC and LVS decks were not run on route-8.
-* On eco-1's GDS LVS passes and DRC is clean except 9,976 metal filler shapes off the 5 nm grid from the
-  project's fill. The fill leaves TopMetal1 and TopMetal2 alone, so TopMetal2 stands at 25.22% against its 25%
-  minimum, and the worst Metal1 window, over the west frame-buffer column, at 26.3% against 25% (eco-1).
+* The chip is not signed off. Route-10's whole sign-off (commit 9415889) passed 22 checks. It missed hold in
+  shift and capture mode by up to 0.082 ns on 16 to 23 paths from the capture registers into the core trees, slew
+  at two pins of one net (2.513 ns against 2.507 ns), clock slew at one register (150.61 ps against 150 ps at the
+  typical corner), one antenna net (ratio 205.5 against 200), two TopMetal2 notches (TM2.b) where the west and
+  east VDD straps met their pads, and the outline goals. Final-1 keeps the frozen outline, ends the VDD straps
+  flush with the pads' TopMetal2, repairs hold in capture mode and the drivers still over their limits in a
+  second ECO session, and repeats the antenna repair. Its sign-off result is not given here.
+* Sign-off's comparison of the RTL with the layout stays open. It proves the despread control's code table, but
+  synthesis ties the low bit of each track level, a register without reset that is only ever loaded with 1, and
+  the 84 tracking registers that it reaches cannot be decided (route-10). The testbench passes on the final
+  netlist.
+* On route-10's GDS LVS passes, and DRC is clean but for the two notches above. Every filler shape is on the
+  5 nm grid, TopMetal1 and TopMetal2 are filled, and every density rule holds.
 * The kit's DRC marks 867 recommended-rule markers (Pad.fR, metal exit length) where each bond pad meets its I/O
   cell. Sign-off does not count them, since they lie inside the pad cells.
-* The antenna check on route-8 could not judge the inputs of ``sg13g2_IOPadOut16mA`` and the bond pads, whose
-  LEF gives no gate area.
-* The west and east VDD pads reach the core ring over about 16 um of the pad ring's own rail, not a strap of
-  their own.
-* Sign-off's comparison of the RTL with the layout stays open on eco-1 and route-8. On eco-1, 7 registers of the
-  despread control are not proved equal to the RTL and 3 frame-buffer address registers are undecided. The
-  testbench passes on the final netlist.
-* *scdma_demod interface* and *scdma_demod specification* leave ``test_se`` free outside scan, while the
-  netlist makes it the scan enable of every scan flop in every mode (see Test).
+* The antenna check cannot judge the inputs of ``sg13g2_IOPadOut16mA`` and the bond pads, whose LEF gives no
+  gate area.
+* The Liberty models of the hand-off views do not describe the MAC port (see Hand-off views).
 * Four mutants survive the testbench. Each is argued unobservable at the outputs, not proved.
 * The crossings and modes in the table above are safe by rule, not by structure.
