@@ -327,9 +327,9 @@ edge leaves on ``out_clk``. The data paths carry planned delay so that the data 
    * - hold slack at the MAC, with 5% derates and 50 ps uncertainty, measured
      - +2.834 (``out_data[0]``)
      - +0.335 (``out_data[0]``)
-   * - the same slacks from route-10's sign-off, on route-10's database
-     - setup +1.352, hold +3.084
-     - setup +5.154, hold +0.491
+   * - the same slacks from sign-off on final-1
+     - setup +1.604, hold +2.834
+     - setup +5.317, hold +0.346
 
 The arrivals and transitions are nominal (derates removed) and the slacks use the constraints as written. Each
 range runs from the min analysis to the max analysis of the constraints' input drive, and each arrival is taken
@@ -772,12 +772,12 @@ testbench's sustained run. Shift has the chains randomly filled at 25 MHz per gr
      - run
    * - full load
      - power, typical corner
-     - 152.7 mW, of which 55.0 mW in the clock network, 10.4 mW in the SRAMs and 21.3 mW in the pad cells
-     - sign-off, route-10
+     - 153.0 mW, of which 55.3 mW in the clock network, 10.4 mW in the SRAMs and 21.3 mW in the pad cells
+     - sign-off, final-1
    * - full load
      - static drop at the workload's power (limit 1.6%)
-     - VDD 7.36 mV (0.613%), VSS 7.49 mV (0.624%)
-     - sign-off, route-10
+     - VDD 7.43 mV (0.619%), VSS 7.37 mV (0.614%)
+     - sign-off, final-1
    * - full load
      - static drop at 1.25 times 131.4 mW of core power (limit 2%)
      - VDD 8.9 mV (0.74%), VSS 8.3 mV (0.69%)
@@ -832,7 +832,7 @@ is. Each Liberty model was written in a session with only its corner loaded. The
 port (``out_clk``, ``out_data``, ``out_valid``), because its outputs launch from clocks defined on internal pins,
 so a system that uses them must time that port from the netlist, the SPEF and the func SDC, as under Forwarded
 out_clk. ``make views-test`` breaks a copy of each kind of view and passes only if every read-back then fails.
-``make views`` ran on route-10's database with every read-back passing.
+``make views`` ran on final-1's database with every read-back passing.
 
 
 Rules the chip relies on
@@ -874,19 +874,19 @@ lists the crossings among them but does not time them.
 Known weaknesses
 ----------------
 
-* The chip is not signed off. Route-10's whole sign-off (commit 9415889) passed 22 checks. It missed hold in
-  shift and capture mode by up to 0.082 ns on 16 to 23 paths from the capture registers into the core trees, slew
-  at two pins of one net (2.513 ns against 2.507 ns), clock slew at one register (150.61 ps against 150 ps at the
-  typical corner), one antenna net (ratio 205.5 against 200), two TopMetal2 notches (TM2.b) where the west and
-  east VDD straps met their pads, and the outline goals. Final-1 keeps the frozen outline, ends the VDD straps
-  flush with the pads' TopMetal2, repairs hold in capture mode and the drivers still over their limits in a
-  second ECO session, and repeats the antenna repair. Its sign-off result is not given here.
+* The chip is not signed off. Final-1's whole sign-off (commit b843440) passed 26 checks and met setup, hold,
+  slew, capacitance, antenna, LVS, DRC and the outline goals. It leaves open clock slew at one register at the
+  typical corner, 185.26 ps against 150 ps (the read register of frame buffer 6, bit 17), and the RTL comparison
+  below. It fails DRC and electrical only on rows of the pending list that commit b843440 still carried and that
+  no longer apply. Route-10 (commit 9415889) had missed hold in shift and capture mode by up to 0.082 ns, slew at
+  two pins of one net, one antenna net, two TopMetal2 notches where the west and east VDD straps met their pads,
+  and the outline goals, with clock slew at 150.61 ps at another register.
 * Sign-off's comparison of the RTL with the layout stays open. It proves the despread control's code table, but
   synthesis ties the low bit of each track level, a register without reset that is only ever loaded with 1, and
-  the 84 tracking registers that it reaches cannot be decided (route-10). The testbench passes on the final
+  the 84 tracking registers that it reaches cannot be decided (final-1). The testbench passes on the final
   netlist.
-* On route-10's GDS LVS passes, and DRC is clean but for the two notches above. Every filler shape is on the
-  5 nm grid, TopMetal1 and TopMetal2 are filled, and every density rule holds.
+* On final-1's GDS LVS passes and DRC is clean. Every filler shape is on the 5 nm grid, TopMetal1 and TopMetal2
+  are filled, and every density rule holds.
 * The kit's DRC marks 867 recommended-rule markers (Pad.fR, metal exit length) where each bond pad meets its I/O
   cell. Sign-off does not count them, since they lie inside the pad cells.
 * The antenna check cannot judge the inputs of ``sg13g2_IOPadOut16mA`` and the bond pads, whose LEF gives no
