@@ -708,7 +708,7 @@ first load, so its three capture edges (one capture, then two) see the phases 0,
      - Repeat from step 2, unloading the capture while the next pattern loads. Keep ``rst_n`` high throughout.
 
 ``test_se`` is held constant in each mode's timing, so the change between shift and capture is not timed. On
-route-10's final netlist the scan simulation compared 135,252 bits over five loads, four unloads and three capture
+final-1's final netlist the scan simulation compared 135,252 bits over five loads, four unloads and three capture
 edges with no mismatch, and counted no SRAM clock edge in shift.
 
 Memory BIST
@@ -728,7 +728,7 @@ configuration reset in bist mode. The algorithm is given in *scdma_demod specifi
    * - 2
      - Pulse ``rst_n`` low. The BIST starts when the core leaves reset.
    * - 3
-     - Wait for ``out_valid`` high. On route-10's final netlist done came within 2,569 core cycles (19.3 us)
+     - Wait for ``out_valid`` high. On final-1's final netlist done came within 2,569 core cycles (19.3 us)
        after ``rst_n`` rose.
    * - 4
      - Read the result word on ``out_data``, or STATUS[4] (done) and STATUS[5] (any fail) over SPI. It stays
@@ -751,7 +751,7 @@ configuration reset in bist mode. The algorithm is given in *scdma_demod specifi
    * - [7] to [0]
      - frame buffers of channels 7 to 0
 
-A passing chip shows 0x4000. On route-10's final netlist the good run gave 0x4000, and a stuck-at-1 cell in macro
+A passing chip shows 0x4000. On final-1's final netlist the good run gave 0x4000, and a stuck-at-1 cell in macro
 10 (address 90, bit 5) gave 0xC400, with only bit 10 among the macro flags.
 
 
@@ -779,17 +779,17 @@ testbench's sustained run. Shift has the chains randomly filled at 25 MHz per gr
      - VDD 7.43 mV (0.619%), VSS 7.37 mV (0.614%)
      - sign-off, final-1
    * - full load
-     - static drop at 1.25 times 131.4 mW of core power (limit 2%)
-     - VDD 8.9 mV (0.74%), VSS 8.3 mV (0.69%)
-     - ir-full, route-10
+     - static drop at 1.25 times 131.6 mW of core power (limit 2%)
+     - VDD 8.9 mV (0.75%), VSS 8.2 mV (0.68%)
+     - ir-full, final-1
    * - shift, random fill
      - static drop at 1.25 times 36.7 mW (limit 2%)
-     - VDD 2.5 mV (0.21%), VSS 2.4 mV (0.20%)
-     - ir-shift, route-10
+     - VDD 2.6 mV (0.22%), VSS 2.3 mV (0.20%)
+     - ir-shift, final-1
 
 The sign-off power takes its activity from a simulation without cell delays, so glitch power is left out, and
 its IR analysis leaves out the pads' own current and the IOVDD and IOVSS nets. The drop peaks over the despread
-and correction logic east of the frame-buffer column, farthest from the north and south supply pads (route-10).
+and correction logic east of the frame-buffer column, farthest from the north and south supply pads (final-1).
 
 
 Hand-off views
