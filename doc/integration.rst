@@ -221,7 +221,7 @@ The input is driven as the constraints drive it (``sg13g2_buf_4``).
 
 The ECO runs in two sessions, func mode and then capture mode, and the parasitics were extracted between them.
 The capture session afterwards upsized one driver, buffered two, added three hold buffers and routed 26 nets
-again. The drivers that the parasitics leave without wire are the 31 input ports and the 19 output pads, which
+again. The drivers that the parasitics leave unannotated are the 31 input ports and the 19 output pads, which
 reach their pins without routed wire, the clock tree's 301 dummy loads, and the three hold buffers and two
 buffered drivers of the capture session. Six nets are partly annotated, namely the outputs of the capture
 session's two new buffers, the outputs of the input registers of ``adc_data[2]``, ``adc_data[7]`` and
