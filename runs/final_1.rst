@@ -47,8 +47,8 @@ Sign-off, whole run::
     PASS  record       19 of 19 items passed
     SIGNOFF FAIL scdma_demod (not signed off): 26 passed; failed: drc, electrical; open: rtl, clocks
 
-The electrical and DRC failures are rows of the clone's pending list, which b843440 still carried from route-8
-and eco-1: the deck passed all 863 rules with density, and every slew and capacitance limit was met. Setup was met
+The electrical and DRC failures are rows of the clone's pending list, which b843440 still carried from
+eco-1: the deck passed all 863 rules with density, and every slew and capacitance limit was met. Setup was met
 by 0.078 ns at the slow corner (func and bist, the frame buffer's read mux), hold by 0.073 ns at the fast corner
 in every mode, and the MAC port by +1.604 ns (setup) and +0.346 ns (hold). The die and core match the frozen
 outline (7,415,244 and 3,824,768 um2). The record check compared with the ``runs/signoff.csv`` that a

@@ -16,6 +16,7 @@ exceptions) had written ``runs/signoff.csv`` from the same database. The release
     SIGNOFF FAIL scdma_demod (not signed off): 26 passed; failed: rtl, drc, clocks, electrical
 
 Every DRC rule and every slew and capacitance limit passed; the electrical and DRC failures are rows of the
-clone's pending list, which b843440 still carried from route-8 and eco-1 and which the head commit has since
+clone's pending list, which b843440 still carried from
+eco-1 and which the head commit has since
 dropped. What keeps the chip from release 1.0 is the RTL comparison (the tied low bit of the track levels,
 runs/rtl_1.rst) and one register's clock slew at the typical corner. Release 1.0 was therefore not declared.
