@@ -81,7 +81,7 @@ Findings of the plan review
        are not scanned.
      - scan shift simulation through every chain on the final netlist, with patterns that expose a lost or
        cleared bit
-     - scan shift simulation passes on route-5's final netlist (603e206): 0 mismatches in 16 chains of 704 to 705 flops
+     - scan shift simulation passes on final-1's final netlist (b843440): 0 mismatches in 16 chains of 704 to 705 flops
    * - R7
      - Modem m was read at t for a write-back at t + 3. A host clear of m in an idle slot at t + 2 was then
        overwritten by the old sum, so a newly ranged modem kept its predecessor's accumulators.
@@ -98,7 +98,7 @@ Findings of the plan review
      - The counter is held at group 3 while ``test_se`` is low, and loads and unloads are multiples of four
        tester cycles.
      - scan shift simulation on the final netlist: load, one and two capture pulses, unload, compared bit by bit
-     - scan shift simulation passes on route-5's final netlist with one and two capture pulses (603e206)
+     - scan shift simulation passes on final-1's final netlist with one and two capture pulses (b843440)
    * - R9
      - At the fast corner the 16 mA pad into 10 pF falls 0.34 ns faster than it rises. With 5% derates and the
        unshared paths a falling data bit needed about 1.66 ns of lag behind the rising ``out_clk``, and the
@@ -169,4 +169,4 @@ Later cases
        contents and drawing current that the shift IR workload did not include.
      - medium
      - The SRAM clock gate is off while ``test_mode`` is 01 and ``test_se`` is 1.
-     - handled in the specification; the scan shift simulation counts macro clock edges in shift, 0 on route-5's final netlist (603e206), and 197,400 with the gate forced open on the placed netlist (4e069e7)
+     - handled in the specification; the scan shift simulation counts macro clock edges in shift, 0 on final-1's final netlist (b843440), and 197,400 with the gate forced open on the placed netlist (4e069e7)
