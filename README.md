@@ -17,8 +17,9 @@ in `runs/runs.rst`; `runs/routed.png` is the large picture of the routed chip.
 ## Status
 
 The chip is **not signed off**. The run of record is final-1: `make signoff` in a fresh clone of commit b843440
-with an empty build folder (runs/final_1.rst). Its figures below name it; a row that names another run gives a
-figure that final-1's own scripts do not report.
+with an empty build folder (runs/final_1.rst). The head commit builds the same chip: its flow, scripts,
+constraints and sign-off configuration equal b843440's, and later commits change documents, run records, the
+record of figures and the pending list only. Figures below name their run.
 
 `make signoff` ended with `SIGNOFF FAIL ... 26 passed; failed: drc, electrical; open: rtl, clocks`, and every own
 script passed. The drc and electrical failures are rows of the clone's pending list, which b843440 still carried
