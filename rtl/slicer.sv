@@ -41,9 +41,13 @@ module slicer (
     end
   endfunction
 
-  // odd level 2 * index + 1 - 2**bits
-  function automatic logic [3:0] level_value(input logic [2:0] index, input logic [1:0] bits);
-    return {index, 1'b1} - (4'd1 << bits);
+  // odd level 2 * index + 1 - 2**bits, without its low bit: every level is odd, so bit 0 is a constant 1 and is
+  // not stored (a register that is only ever loaded with 1 and has no reset would hold an undefined value until the
+  // first decision, and synthesis ties it)
+  function automatic logic [3:1] level_value(input logic [2:0] index, input logic [1:0] bits);
+    logic [3:0] level;
+    level = {index, 1'b1} - (4'd1 << bits);
+    return level[3:1];
   endfunction
 
   // bits per axis
@@ -76,6 +80,8 @@ module slicer (
   end
 
   // decision
+  logic [3:1] level_high_i;
+  logic [3:1] level_high_q;
   logic [2:0] index_i;
   logic [2:0] index_q;
   logic [5:0] decision;
@@ -93,6 +99,9 @@ module slicer (
     endcase
   end
 
+  assign track_level_i = {level_high_i, 1'b1};
+  assign track_level_q = {level_high_q, 1'b1};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
@@ -109,8 +118,8 @@ module slicer (
     if (in_valid) begin
       word <= {in_channel, in_code, decision};
       track_owner <= in_owner;
-      track_level_i <= level_value(index_i, bits_i);
-      track_level_q <= level_value(index_q, bits_q);
+      level_high_i <= level_value(index_i, bits_i);
+      level_high_q <= level_value(index_q, bits_q);
       track_i <= in_i;
       track_q <= in_q;
       track_diff_i <= in_diff_i;

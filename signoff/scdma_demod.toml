@@ -41,16 +41,14 @@ ports = []
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis, in the placement stages"
 
-# synthesis removes the low bits of the carry-save sums, which feed nothing it can see, and ties the low bit of each
-# track level, a register without reset that is only ever loaded with 1
+# synthesis removes the low bits of the carry-save sums, which feed nothing it can see
 [[retimed]]
 registers = [
   "u_core.u_correction.product_sum[0]", "u_core.u_correction.product_sum[1]",
   "u_core.u_correction.product_sum[2]", "u_core.u_correction.product_sum[3]",
   "u_core.u_tracking.rotate_sum[0]", "u_core.u_tracking.rotate_sum[1]",
-  "u_core.track_level_i[0]", "u_core.track_level_q[0]",
 ]
-reason = "synthesis removes the unobservable low bits of the carry-save sums and ties the constant low bit of the track levels"
+reason = "synthesis removes the unobservable low bits of the carry-save sums"
 
 [[mode]]
 name = "func"
