@@ -122,6 +122,85 @@ connect_supplies
 detailed_placement
 check_placement -verbose
 
+# registers on trunk nets
+# the tree builder hangs a register that no cluster took on a net between two tree levels, beside the leaf buffers it
+# drives: final-1 had twelve, each clocked one or more levels early, and one frame-buffer read register on a trunk net
+# of about 390 um saw 185 ps of clock slew at the typical corner after routing, against 150 ps. Each such register
+# moves to the nearest leaf of its own tree that has room under the kit's fanout limit of 8, within the clustering's
+# reach; a register with no such leaf gets a buffer of its own beside it, so that the trunk's wire ends in a buffer
+# input and not at the register
+set leaf_fanout 8
+set leaf_reach [expr { 60 * $dbu }]
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if { [regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$inst getName] -> tree] } {
+    dict lappend leaves $tree $inst
+  }
+}
+proc leaf_loads { leaf } {
+  set loads 0
+  foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  return $loads
+}
+set trunk_registers 0
+set trunk_buffers 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^clkbuf_[0-9]+_[0-9]+_[0-9]+_(.*)$} [$inst getName] -> tree] || ![dict exists $leaves $tree] } {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set registers {}
+  set drives_leaves 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [string match clkbuf_leaf_* [[$iterm getInst] getName]] } {
+      set drives_leaves 1
+    } elseif { [[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] getType] ne "BLOCK" } {
+      lappend registers $iterm
+    }
+  }
+  if { !$drives_leaves } {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set best {}
+    set best_distance inf
+    foreach leaf [dict get $leaves $tree] {
+      if { [leaf_loads $leaf] >= $leaf_fanout } {
+        continue
+      }
+      lassign [[$leaf findITerm X] getAvgXY] found leaf_x leaf_y
+      set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+      if { $distance < $best_distance } {
+        set best_distance $distance
+        set best $leaf
+      }
+    }
+    if { $best eq {} || $best_distance > $leaf_reach } {
+      set register [$iterm getInst]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins "[$register getName]/CLK"] \
+        -buffer_name trunk_clock -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+      incr trunk_buffers
+      puts "trunk: [$register getName] on [$net getName] buffered, no leaf with room within the reach"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm X] getNet]
+    incr trunk_registers
+    puts [format "trunk: %s from %s to %s, %.1f um" [[$iterm getInst] getName] [$net getName] \
+      [$best getName] [expr { $best_distance / double($dbu) }]]
+  }
+}
+puts "trunk: $trunk_registers registers moved to leaves, $trunk_buffers buffered"
+detailed_placement
+
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
