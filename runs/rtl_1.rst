@@ -1,5 +1,5 @@
-rtl-1: the RTL-to-layout comparison, two attempts
-=================================================
+rtl-1: the RTL-to-layout comparison, three attempts
+===================================================
 
 Route-8's comparison left seven registers of the despread control (``code_logical``) unmatched and three
 frame-buffer address registers undecided. The seven unnamed flops of its netlist were not the code table's
@@ -26,9 +26,16 @@ undefined, keep attribute or not. On a placed database of that netlist, with onl
 ``[[retimed]]``, the comparison failed as in attempt 1 on the same 84 registers (run rtl_try3). The change was not
 kept, since it does not close the item.
 
-What is left needs the two registers in the netlist, which synthesis cannot give while they have no reset, so the
-next attempt is an RTL change after freeze (a reset for both), not made here. By the RTL, their value differs
-from the netlist's only before the first decision of a burst is sliced, and the tracking engine reads them only
-after it; this is reasoning, not a proof. The bench
-and the gate-level simulation pass on the final netlist. The item stays open in ``signoff/pending`` with this
-record.
+Attempt 3, an RTL change after freeze (commit 016ad04, the rtl report above as its reason). Every track level is
+odd, so the slicer now stores bits 3 to 1 of each level and drives bit 0 as a constant 1, which is what the netlist
+already held; the two bits leave ``[[retimed]]``, and the six sum bits stay. ``signoff run --only rtl`` on the
+placed database of that netlist (run rtl_try4, detailed placement of the fresh clone of 016ad04, a configuration
+whose only change is the database path)::
+
+    PASS  rtl          6 of 6 items passed, 81 s
+            note: compared only with test_se = 0
+
+The comparison is then decided on every register, and the item left ``signoff/pending`` (commit de20794); the
+final run judges it on the routed database. By the RTL, the tracking engine reads the levels only after the first
+decision of a burst, so the undefined power-up value that the old register held was never read; this is
+reasoning, not a proof; the final run's bench and gate-level simulation judge the new RTL.
