@@ -5,9 +5,10 @@ scdma_demod design review
 The findings below were raised against the plan before any design work, each with a failing case, and the plan
 was fixed before the specification was written. No requirement was eased. Five further cases, found after that review, are listed after the findings.
 The status column says whether the covering test or run has been run, with the commit it ran on. The bench runs
-are those of the sign-off command's bench check on RTL. The layout figures come from run final-1 (a fresh-clone
-``make signoff`` of commit b843440), routed to a sealed and filled GDS and judged by sign-off in every mode at the
-slow, typical and fast corners; where a row names route-5, final-1 has not changed the figure's standing.
+are those of the sign-off command's bench check on RTL. The layout figures come from run final-3 (a fresh-clone
+``make signoff`` of commit de20794, SIGNOFF PASS), routed to a sealed and filled GDS and judged by sign-off in
+every mode at the slow, typical and fast corners; where a row names route-5, final-3 has not changed the figure's
+standing.
 
 Findings of the plan review
 ===========================
@@ -81,7 +82,7 @@ Findings of the plan review
        are not scanned.
      - scan shift simulation through every chain on the final netlist, with patterns that expose a lost or
        cleared bit
-     - scan shift simulation passes on final-1's final netlist (b843440): 0 mismatches in 16 chains of 704 to 705 flops
+     - scan shift simulation passes on final-3's final netlist (de20794): 0 mismatches in 16 chains of 704 to 705 flops
    * - R7
      - Modem m was read at t for a write-back at t + 3. A host clear of m in an idle slot at t + 2 was then
        overwritten by the old sum, so a newly ranged modem kept its predecessor's accumulators.
@@ -98,7 +99,7 @@ Findings of the plan review
      - The counter is held at group 3 while ``test_se`` is low, and loads and unloads are multiples of four
        tester cycles.
      - scan shift simulation on the final netlist: load, one and two capture pulses, unload, compared bit by bit
-     - scan shift simulation passes on final-1's final netlist with one and two capture pulses (b843440)
+     - scan shift simulation passes on final-3's final netlist with one and two capture pulses (de20794)
    * - R9
      - At the fast corner the 16 mA pad into 10 pF falls 0.34 ns faster than it rises. With 5% derates and the
        unshared paths a falling data bit needed about 1.66 ns of lag behind the rising ``out_clk``, and the
@@ -107,8 +108,8 @@ Findings of the plan review
      - About 2.0 ns of planned delay on the data paths at the fast corner, judged from a falling data edge,
        which is about 4.2 ns at the slow corner and keeps over 2.5 ns of setup.
      - sign-off timing: output hold and setup on ``out_*`` at both corners, in func and bist
-     - met in final-1 (b843440), equal in func and bist: setup +1.604 ns at the slow corner (``out_data[14]``),
-       hold +0.346 ns at the fast corner (``out_data[0]``); route-5 had +1.647 ns and +0.380 ns
+     - met in final-3 (de20794), equal in func and bist: setup +1.473 ns at the slow corner (``out_data[14]``),
+       hold +0.493 ns at the fast corner (``out_data[2]``); final-1 had +1.604 ns and +0.346 ns
    * - R10
      - The early SRAM clock branch (about 0.66 ns after derates) plus clock-to-output (0.33 to 0.43 ns) against a
        data-input hold of 1.06 to 1.11 ns at the slow corner left -0.17 to -0.02 ns on the 576 frame-buffer data
@@ -117,7 +118,8 @@ Findings of the plan review
      - The data-input pins get small hold buffers (under 1% of cell area). Address and control pins rely on the
        branch skew.
      - sign-off hold at the slow corner; the hold-buffer area script
-     - met in final-1 (b843440), where no hold path in any mode is under +0.073 ns at the fast corner; route-5 had
+     - met in final-3 (de20794), where no hold path in any mode is under +0.045 ns at the fast corner, with hold
+       buffers at 1.41% of cell area; route-5 had
        data-input hold +0.200 ns (slow) and +0.085 ns (fast), address and control +0.431 ns and +0.092 ns, and
        hold buffers at 1.14% of cell area
 
@@ -169,4 +171,4 @@ Later cases
        contents and drawing current that the shift IR workload did not include.
      - medium
      - The SRAM clock gate is off while ``test_mode`` is 01 and ``test_se`` is 1.
-     - handled in the specification; the scan shift simulation counts macro clock edges in shift, 0 on final-1's final netlist (b843440), and 197,400 with the gate forced open on the placed netlist (4e069e7)
+     - handled in the specification; the scan shift simulation counts macro clock edges in shift, 0 on final-3's final netlist (de20794), and 197,400 with the gate forced open on the placed netlist (4e069e7)

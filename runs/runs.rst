@@ -1,7 +1,7 @@
 Runs
 ====
 
-``signoff.csv`` holds the main figures of eco-1 as written by ``signoff run --record`` (timing, layout and bench
+``signoff.csv`` holds the main figures of final-3 as written by ``signoff run --record`` (timing, layout and bench
 checks), against which later sign-off runs compare. Each row below is one run of the flow on the whole chip at the slow corner (1.08 V, 125 C) with 5% derates and
 225 ps of setup uncertainty, func mode. Placement figures use ideal clocks and placement parasitics. Areas are
 standard cells without fill, with macros and pads left out.
@@ -199,3 +199,33 @@ standard cells without fill, with macros and pads left out.
      - clean
      - 1,116,799
      - :doc:`release_1`
+   * - final-2
+     - 016ad04, fresh clone, make signoff
+     - GDS with seal ring and fill; whole sign-off
+     - -0.034 (sign-off, frame-buffer read mux)
+     - -0.039
+     - +0.042 (fast, shift and capture)
+     - 0
+     - clean
+     - 1,117,661
+     - :doc:`final_2`
+   * - final-3
+     - de20794, fresh clone, make signoff
+     - GDS with seal ring and fill; whole sign-off (SIGNOFF PASS) and own scripts
+     - +0.178 (sign-off)
+     - 0
+     - +0.045 (fast, every mode)
+     - 0
+     - clean
+     - 1,117,785
+     - :doc:`final_3`
+   * - release-2
+     - de20794 (final-3's database)
+     - release bars and the record (SIGNOFF PASS)
+     - +0.178 (sign-off)
+     - 0
+     - +0.045 (fast)
+     - 0
+     - clean
+     - 1,117,785
+     - :doc:`release_2`

@@ -3,16 +3,16 @@ scdma_demod,bench_interval_cycles,2046
 scdma_demod,bench_latency_ns,17590
 scdma_demod,bench_load_end_ns,224008
 scdma_demod,bench_load_start_ns,51213
-scdma_demod,cell_area_um2,1.1168e+06
+scdma_demod,cell_area_um2,1.11778e+06
 scdma_demod,core_area_um2,3.82477e+06
 scdma_demod,die_area_um2,7.41524e+06
-scdma_demod,excepted_endpoints,4496
+scdma_demod,excepted_endpoints,4432
 scdma_demod,exceptions,22
-scdma_demod,hold_slack_ns,0.072549
+scdma_demod,hold_slack_ns,0.044673
 scdma_demod,max_delays_ns,47.512
 scdma_demod,period_ns,7.512
-scdma_demod,power_mw,152.951
-scdma_demod,setup_slack_ns,0.077861
-scdma_demod,synth_cells,42452
-scdma_demod,timed_endpoints,97059
-scdma_demod,wire_length_um,3.17686e+06
+scdma_demod,power_mw,152.822
+scdma_demod,setup_slack_ns,0.177666
+scdma_demod,synth_cells,42468
+scdma_demod,timed_endpoints,97019
+scdma_demod,wire_length_um,3.20039e+06

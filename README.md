@@ -5,7 +5,7 @@ at a core clock of 133.12 MHz. Samples of eight channels enter on the west edge 
 Each 128-chip spreading interval is despread by a streaming 128-point fast Walsh-Hadamard transform, corrected
 with the owning modem's complex gain and phase, sliced (QPSK to 64-QAM) and tracked per modem, and every
 decision leaves on the east edge as a 16-bit word to the MAC. The chip is one flat level: 70 pads, 14 SRAM
-macros and about 34,400 logic cells with 11,274 registers, with full scan in four staggered shift groups and
+macros and about 34,300 logic cells with 11,270 registers, with full scan in four staggered shift groups and
 memory BIST.
 
 ![routed chip: pads, the frame-buffer column on the west, state and map macros on the east](runs/layout.png)
@@ -16,62 +16,62 @@ in `runs/runs.rst`; `runs/routed.png` is the large picture of the routed chip.
 
 ## Status
 
-The chip is **not signed off**. The run of record is final-1: `make signoff` in a fresh clone of commit b843440
-with an empty build folder (runs/final_1.rst). The head commit builds the same chip: its flow, scripts,
-constraints and sign-off configuration equal b843440's, and later commits change documents, run records, the
-record of figures and the pending list only. Figures below name their run.
+The chip is **signed off** and **released as 1.0**. The run of record is final-3: `make signoff` in a fresh clone
+of commit de20794 with an empty build folder (runs/final_3.rst), which ended with `SIGNOFF PASS scdma_demod: 30
+passed; not applicable: frozen, rebuilt, levels, faults`, with an empty `signoff/pending`, and every own script
+passed on the same database. `signoff run --release` on that database then passed all 30 checks under the
+release bars (runs/release_2.rst). The head commit builds the same chip: its flow, RTL, scripts, constraints and
+sign-off configuration equal de20794's, and later commits bring documents, run records and the record of figures
+(`runs/signoff.csv`, rewritten by `signoff run --record` from final-3's database) only. Figures below name their
+run.
 
-`make signoff` ended with `SIGNOFF FAIL ... 26 passed; failed: drc, electrical; open: rtl, clocks`, and every own
-script passed. The drc and electrical failures are rows of the clone's pending list, which b843440 still carried
-from earlier runs and which the head commit has since dropped: the deck passed all 863 rules with density, and no
-pin is over a limit. On final-1's database sign-off met setup and hold in func, bist, shift and capture at the slow, typical and fast
-corners, every slew and capacitance limit, the antenna rule, the outline goals, IR drop, the bench, gate-level
-simulation, coverage, mutants, equivalence with synthesis, crossings and structure. Two items stay open in
-`signoff/pending`:
+On final-3's database sign-off met setup and hold in func, bist, shift and capture at the slow, typical and fast
+corners, every slew and capacitance limit, the clock checks, the antenna rule, the outline goals, IR drop, DRC
+on all 863 rules with density, LVS, the bench, gate-level simulation, coverage, mutants, equivalence with
+synthesis, the RTL-to-layout comparison, crossings and structure. Closed since final-1:
 
-- rtl: the comparison proves the despread control's code table since synthesis keeps its address register
-  (`-nordff`), but synthesis ties the low bit of each track level, a register without reset that is only ever
-  loaded with 1, and the 84 registers that it reaches cannot be decided (runs/rtl_1.rst, two attempts);
-- clocks: one frame-buffer read register's clock pin at 185.26 ps against 150 ps at the typical corner (route-10:
-  a different register at 150.61 ps), in a tree net that reaches into a frame-buffer channel.
+- rtl: the slicer stores its track levels without their constant low bit, a register without reset that was only
+  ever loaded with 1 and that synthesis tied, so the comparison decides every register (runs/rtl_1.rst, attempt
+  3, an RTL change after freeze);
+- clocks: registers that the tree builder hung on trunk nets move to the nearest leaf with room, or get a clock
+  buffer of their own; the worst register clock slew is 119.4 ps at the typical corner (final-1: 185.26 ps).
 
-Closed since route-8 and shown on final-1: the state and map macros' outputs are under their 64 fF limit (route-8:
-up to 124 fF) with their read registers placed in front of the pins, the frame buffers' BIST address and write data
-pins are within their slew limits (route-8: 0.89 ns against 0.595 ns) through a buffer at each macro's pin edge,
-test-mode hold is repaired on the extracted routing (route-10: -0.082 ns), the west and east supply pads have
-straps of their own, every filler shape is on the 5 nm grid with TopMetal1 and TopMetal2 filled, and the core and
-die keep the frozen outline.
+Run final-2 (runs/final_2.rst), the RTL change alone on final-1's flow, missed setup by 0.034 ns on the frame
+buffer's read mux; final-3 meets it by +0.178 ns. The margin there depends on placement (see the weaknesses
+below).
 
 **RTL freeze** is declared at commit bf2b39e. The core outline at 53% utilization, 1,694.88 by 2,256.66 um in a
 die of 2,455.20 by 3,020.22 um, is derived in the specification from the synthesized netlist of that commit, and
-the limits hold it as the goals core_area_um2 and die_area_um2. The RTL has not changed since.
+the limits hold it as the goals core_area_um2 and die_area_um2. The RTL has changed once since, in commit
+016ad04, with the RTL comparison's report as its reason (runs/rtl_1.rst); the change removes a register that
+synthesis had already tied, and the outline stands.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| sustained throughput, core cycles per interval at the output | at most 3,328 | 2,046 | sign-off bench, final-1 (b843440) |
-| latency, last chip at the input register to last decision at the output | at most 19,990 ns | 17,590 ns | sign-off bench, final-1 (b843440) |
-| setup in every mode, extracted, 5% OCV, all corners | no negative slack | +0.078 ns (slow corner, func and bist, frame-buffer read mux) | sign-off, final-1 (b843440) |
-| hold in every mode, extracted, all corners | no negative slack | +0.073 ns (fast corner, every mode) | sign-off, final-1 (b843440) |
-| output timing at the MAC (review finding R9) | no negative slack | setup +1.604 ns, hold +0.346 ns | sign-off, final-1 (b843440) |
-| clock slew at registers, typical corner | at most 150 ps | 185.26 ps at one register | sign-off, final-1 (b843440) |
-| slew and capacitance limits | none over | none over | sign-off, final-1 (b843440) |
-| antenna | none over | none over | sign-off, final-1 (b843440) |
-| static IR drop per rail, full load | at most 1.6% at the workload's power (2% at 1.25x) | 0.62% VDD (7.43 mV), 0.61% VSS (7.37 mV) at 153.0 mW | sign-off, final-1 (b843440) |
-| static IR drop per rail at 1.25x, both workloads, own script | at most 2% | full load 0.75% (VDD 8.9 mV at 1.25 x 131.6 mW), random-fill shift 0.22% (VDD 2.6 mV at 1.25 x 36.7 mW); maps in runs/ir_full_routed.png and runs/ir_shift_routed.png | ir-full and ir-shift, final-1 (b843440) |
-| core and die area goals | 3,824,500 to 3,825,000 and 7,415,000 to 7,415,500 um2 | 3,824,768 and 7,415,244 um2 | sign-off, final-1 (b843440) |
-| shift group share of scan flops | at most 30% | 25.0% each | floorplan check on the placed database, final-1 (b843440) |
-| chain lengths | within 5% | 704 to 705 flops in 16 chains | scan-sim, final-1 (b843440) |
-| scan shift through every chain, no macro clocked in shift | 0 mismatches | 0 mismatches in 135,252 bits over 5 loads, 4 unloads and 3 capture edges, 0 macro clock edges | scan-sim, final-1 (b843440) |
-| memory BIST on the final netlist | passes, and catches a fault | 14 macros clear after 2,569 core cycles; a stuck-at-1 cell in macro 10 flagged alone | mbist-sim, final-1 (b843440) |
-| control outputs known after reset, four-state | never unknown | out_valid, out_clk, spi_miso known in 1,524 samples | xcheck, final-1 (b843440) |
-| hold buffers | under 10% of cell area | 1.18% (810 buffers) | hold-area, final-1 (b843440) |
-| core utilization | 53% | 51.83% | utilization, final-1 (b843440) |
-| LVS | clean | clean (26 of 26 items) | sign-off, final-1 (b843440) |
-| DRC | clean | clean, fill density included; 867 recommended-rule markers inside the pad cells not counted | sign-off, final-1 (b843440) |
-| fill density, global and worst window | at least 2 points inside every rule | Activ 39.5% (windows from 32.7%), GatPoly 17.3%, Metal1 54.7% (38.9%), Metal2 49.6% (28.6%), Metal3 51.5% (31.1%), Metal4 51.7% (35.9%), Metal5 53.4% (41.0%), TopMetal1 52.3%, TopMetal2 49.5% | the fill's own measurement, final-1 (b843440) |
-| testbench on RTL and on the final netlist | every run passes | bench 16 of 16 items, gate-level 22 of 22 | sign-off bench and gatesim, final-1 (b843440) |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off mutants, final-1 (b843440) |
-| coverage, lines and branches | 90% | 98.7%, 96.7% | sign-off coverage, final-1 (b843440) |
+| sustained throughput, core cycles per interval at the output | at most 3,328 | 2,046 | sign-off bench, final-3 (de20794) |
+| latency, last chip at the input register to last decision at the output | at most 19,990 ns | 17,590 ns | sign-off bench, final-3 (de20794) |
+| setup in every mode, extracted, 5% OCV, all corners | no negative slack | +0.178 ns (slow corner, func and bist, frame-buffer read mux) | sign-off, final-3 (de20794) |
+| hold in every mode, extracted, all corners | no negative slack | +0.045 ns (fast corner, every mode) | sign-off, final-3 (de20794) |
+| output timing at the MAC (review finding R9) | no negative slack | setup +1.473 ns, hold +0.493 ns | sign-off, final-3 (de20794) |
+| clock slew at registers, typical corner | at most 150 ps | 119.4 ps | sign-off, final-3 (de20794) |
+| slew and capacitance limits | none over | none over | sign-off, final-3 (de20794) |
+| antenna | none over | none over | sign-off, final-3 (de20794) |
+| static IR drop per rail, full load | at most 1.6% at the workload's power (2% at 1.25x) | 0.64% (7.66 mV) at 152.8 mW | sign-off, final-3 (de20794) |
+| static IR drop per rail at 1.25x, both workloads, own script | at most 2% | full load 0.77% (VDD 9.3 mV, VSS 8.5 mV at 1.25 x 131.5 mW), random-fill shift 0.21% (VDD 2.5 mV at 1.25 x 36.4 mW); maps in runs/ir_full_routed.png and runs/ir_shift_routed.png | ir-full and ir-shift, final-3 (de20794) |
+| core and die area goals | 3,824,500 to 3,825,000 and 7,415,000 to 7,415,500 um2 | 3,824,768 and 7,415,244 um2 | sign-off, final-3 (de20794) |
+| shift group share of scan flops | at most 30% | 25.0% each | floorplan check on the placed database, final-3 (de20794) |
+| chain lengths | within 5% | 704 to 705 flops in 16 chains | scan-sim and floorplan check, final-3 (de20794) |
+| scan shift through every chain, no macro clocked in shift | 0 mismatches | 0 mismatches in 135,204 bits over 5 loads, 4 unloads and 3 capture edges, 0 macro clock edges | scan-sim, final-3 (de20794) |
+| memory BIST on the final netlist | passes, and catches a fault | 14 macros clear after 2,569 core cycles; a stuck-at-1 cell in macro 10 flagged alone | mbist-sim, final-3 (de20794) |
+| control outputs known after reset, four-state | never unknown | out_valid, out_clk, spi_miso known in 1,524 samples | xcheck, final-3 (de20794) |
+| hold buffers | under 10% of cell area | 1.41% (967 buffers) | hold-area, final-3 (de20794) |
+| core utilization | 53% | 51.86% | utilization, final-3 (de20794) |
+| LVS | clean | clean (26 of 26 items) | sign-off, final-3 (de20794) |
+| DRC | clean | clean, fill density included; 867 recommended-rule markers inside the pad cells not counted | sign-off, final-3 (de20794) |
+| fill density, global and worst window | at least 2 points inside every rule | Activ 39.5% (windows from 32.7%), GatPoly 17.3%, Metal1 54.7% (39.0%), Metal2 49.6% (27.7%), Metal3 51.5% (30.8%), Metal4 51.7% (35.2%), Metal5 53.4% (41.2%), TopMetal1 52.3%, TopMetal2 49.5% | the fill's own measurement, final-3 (de20794) |
+| testbench on RTL and on the final netlist | every run passes | bench 16 of 16 items, gate-level 22 of 22 | sign-off bench and gatesim, final-3 (de20794) |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off mutants, final-3 (de20794) |
+| coverage, lines and branches | 90% | 98.7%, 96.7% | sign-off coverage, final-3 (de20794) |
 
 Known weaknesses that are not failing items:
 
@@ -93,9 +93,13 @@ Known weaknesses that are not failing items:
   see an uncontrolled phase.
 - `test_se` reaches every scan flop through buffers only, so it must be held low in func and bist mode.
 - With the read registers at the macros' pins, the frame buffer's read mux gathers its eight inputs along the whole
-  frame-buffer column; it holds the chip's worst setup slack (final-1: +0.078 ns at the slow corner), and the read
-  registers in the channels are clocked late (up to 3.76 ns against a core mean of 3.24 ns at the slow corner on
-  final-1), which both costs that path and widens the core tree's spread.
+  frame-buffer column and holds the chip's worst setup slack: +0.178 ns on final-3, +0.078 ns on final-1 and
+  -0.034 ns on final-2, whose flow differed from final-1's only by placement noise. Its select registers sit
+  under the frame buffers' gated tree, which arrives late (up to 3.86 ns against a core mean of 3.26 ns at the
+  slow corner on final-3), and the mux nets run up to a millimetre.
+- The func ECO repairs with the nets that it changes timed without their wires, so its own closing figure is not
+  sign-off's: on final-3 it ended at -0.764 ns on a path that sign-off met. A second func round on the new
+  extraction closed final-2's miss only to 0.00 ns in a trial (runs/final_2.rst) and is not in the flow.
 - The spread of clock arrival within the gated trees is not designed (see Clock tree).
 - The Liberty models of the hand-off views have no arcs for the MAC port (`out_clk`, `out_data`, `out_valid`),
   whose outputs launch from clocks defined on internal pins; integration must time that port from the SDC and
@@ -105,34 +109,34 @@ Known weaknesses that are not failing items:
 
 ## Clock tree
 
-The project's clock report on final-1's database (`make clock-report`, on the extraction of the routed database
-before its ECO, 21 nets changed since; arrivals in ns from the clock pad, midway between early and late, without
-derates):
+The project's clock report on final-3's database (`make clock-report`, on the extraction of the routed database
+before its ECO, 44 nets changed since and none in a clock network; arrivals in ns from the clock pad, midway
+between early and late, without derates):
 
 | figure | slow corner | fast corner |
 |---|---|---|
-| core_clk registers, early taps left out (10,983 pins): min, mean, max | 3.061, 3.240, 3.758 | 1.294, 1.369, 1.663 |
-| main tree skew, early taps left out | 0.697 | 0.369 |
-| spread of the eight gated trees' means | 0.239 | 0.120 |
-| early taps on purpose: shift phase counter, divide-by-two register | 1.287, 1.281 | 0.521, 0.518 |
-| SRAM clock advance over the read registers, mean (min to max): frame buffers | 1.279 (0.889 to 1.712) | 0.579 (0.376 to 0.853) |
-| the same, modem state | 1.169 (0.993 to 1.354) | 0.506 (0.432 to 0.601) |
-| the same, allocation maps | 1.162 (1.076 to 1.370) | 0.493 (0.444 to 0.603) |
-| insertion at the port registers: adc_clk inputs, spi_sclk inputs, spi_miso | 1.948, 1.928, 1.937 | 0.798, 0.793, 0.796 |
-| insertion at the MAC port registers (out_clock_root) and at the out_clk pin | 3.048, 7.076 | 1.193, 2.877 |
+| core_clk registers, early taps left out (10,979 pins): min, mean, max | 3.046, 3.264, 3.864 | 1.271, 1.393, 1.709 |
+| main tree skew, early taps left out | 0.818 | 0.438 |
+| spread of the eight gated trees' means | 0.354 | 0.215 |
+| early taps on purpose: shift phase counter, divide-by-two register | 1.107, 1.108 | 0.440, 0.440 |
+| SRAM clock advance over the read registers, mean (min to max): frame buffers | 1.084 (0.785 to 1.565) | 0.488 (0.354 to 0.766) |
+| the same, modem state | 0.830 (0.693 to 0.979) | 0.358 (0.283 to 0.456) |
+| the same, allocation maps | 0.937 (0.894 to 1.103) | 0.391 (0.372 to 0.493) |
+| insertion at the port registers: adc_clk inputs, spi_sclk inputs, spi_miso | 1.956, 1.880, 1.862 | 0.807, 0.779, 0.774 |
+| insertion at the MAC port registers (out_clock_root) and at the out_clk pin | 3.416, 7.649 | 1.289, 3.005 |
 
-The latest registers are the frame buffers' read registers in their channels, under `g_group[0]` (spread 0.468 ns
-within that tree at the slow corner); the other gated trees spread by 0.05 to 0.28 ns. The spread is not designed.
-A study on route-8's database put the hold buffers that a zero-spread tree would save at 35 to 45, at most about
-80, of the 810 that final-1 holds (1.18% of cell area), so the tree was left as it is.
+The latest registers are the frame buffers' read registers in their channels, under `g_group[0]` (spread 0.532 ns
+within that tree at the slow corner); the other gated trees spread by 0.09 to 0.28 ns. The spread is not
+designed, and final-3's is wider than final-1's (main tree skew 0.697 ns, spread of the means 0.239 ns), with 967
+hold buffers against 810. A study on route-8's database put the hold buffers that a zero-spread tree would save
+at 35 to 45, at most about 80, so the tree was left as it is.
 
 ## Release 1.0
 
-Release 1.0 is not declared. `signoff run --release` on final-1's database (runs/release_1.rst), after `signoff
-run --record` had written `runs/signoff.csv` from the same database, passed 26 checks, the record included, and
-failed on the RTL comparison and the one register's clock slew above. Its DRC and electrical checks failed only on
-rows of the clone's pending list that b843440 still carried and that no longer apply: every rule and every limit
-passed.
+Release 1.0 is the commit tagged `release-1.0`, which carries runs/release_2.rst, final-3's `runs/signoff.csv`
+and the hand-off notes for final-3's database. `signoff run --release` on final-3's database (runs/release_2.rst), after `signoff run --record`
+had written `runs/signoff.csv` from the same database, passed all 30 checks with nothing pending. The kit's extra
+DRC rules, which the release run leaves out at this size, ran and passed in final-3's whole sign-off.
 
 ## Hand-off views
 
