@@ -23,3 +23,12 @@ hold-area: $(DB)
 
 utilization: $(DB)
 	python3 scripts/utilization.py --db $(DB)
+
+# figures of the integration manual, from a final database folder (FIGURES_DATABASE=... for another build)
+FIGURES_DATABASE ?= $(CURDIR)/build/flow
+
+.PHONY: integration-figures
+
+integration-figures: $(FIGURES_DATABASE)/final.odb
+	python3 scripts/integration_figures.py $(FIGURES_DATABASE) --out $(CURDIR)/build/reports/integration_figures.txt \
+	  --threads $(THREADS)
