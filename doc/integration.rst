@@ -19,9 +19,10 @@ Pad ring
 
 The pad cells are 80 um wide and 180 um deep. A 70 um bond pad stands outside each cell, and the seal ring
 outside the bond pads. The tables give each pad's centre along its side in um from the die's south-west corner,
-as y on the west and east sides and as x on the north and south sides, read from final-1's final database. The
-west and east pads share one grid of 83 um slots, so bit k of ``adc_data`` and bit k of ``out_data`` (the scan
-input and output of chain k) stand level. The east side leaves slots 1, 2 and 23 to 25 empty.
+as y on the west and east sides and as x on the north and south sides, read from the final database of run
+final-3 (commit de20794) by ``make integration-figures`` (see Clock insertion). The west and east pads share one
+grid of 83 um slots, so bit k of ``adc_data`` and bit k of ``out_data`` (the scan input and output of chain k)
+stand level. The east side leaves slots 1, 2 and 23 to 25 empty.
 
 The chip keeps the board pinout of the part it replaces. The signals of each side and their order below are
 that pinout, and a change to them is a board change.
@@ -212,25 +213,28 @@ the tester clock (see Scan). The clock structure is given in *scdma_demod specif
 Clock insertion
 ---------------
 
-The insertion delays below were measured on final-1's final database with OpenSTA (OpenROAD), one corner per
-session, with the kit's Liberty for that corner (standard cells, I/O cells and SRAMs), the func constraints,
+The insertion delays below were measured on the final database of run final-3 (commit de20794) by ``make
+integration-figures``, which writes this manual's pad, clock, port, chain and group figures to
+``build/reports/integration_figures.txt``. It runs OpenSTA (OpenROAD) once for each corner, with the Liberty of
+that corner (the standard cells as the flow reads them, and the kit's I/O cells and SRAMs), the func constraints,
 propagated clocks and the flow's extraction of the ECO stage, scaled to each corner as sign-off scales it (1.12
 at slow, 0.88 at fast, ``final_slow.spef`` and ``final_fast.spef``). Figures are the rising arrival at the
 register clock pins, from the clock at the pad cell's pad pin, with the 5% derates of the constraints removed.
 The input is driven as the constraints drive it (``sg13g2_buf_4``).
 
 The ECO runs in two sessions, func mode and then capture mode, and the parasitics were extracted between them.
-The capture session afterwards upsized one driver, buffered two, added three hold buffers and routed 26 nets
-again. The drivers that the parasitics leave unannotated are the 31 input ports and the 19 output pads, which
-reach their pins without routed wire, the clock tree's 301 dummy loads, and the three hold buffers and two
-buffered drivers of the capture session. Six nets are partly annotated, namely the outputs of the capture
-session's two new buffers, the outputs of the input registers of ``adc_data[2]``, ``adc_data[7]`` and
-``adc_data[8]``, which now drive its hold buffers, and one frame-buffer read data net with an antenna diode. None
-of them lies on a clock or port path measured here, since a path from ``adc_data`` ends at its input register.
-With the corner SPEF of the hand-off views instead, a new extraction of the final database after both sessions,
-no timing figure measured on final-1 for this manual moves by more than 0.004 ns.
+On final-3 the capture session afterwards upsized one driver, buffered one, added 18 hold buffers and routed 125
+nets again. The drivers that the parasitics leave unannotated are the 31 input ports and the 19 output pads,
+which reach their pins without routed wire, the clock tree's 295 dummy loads, and the 18 hold buffers and the
+buffered driver of the capture session, 364 in all. Nineteen nets are partly annotated. They are the output of
+the capture session's new buffer and the 18 nets that now drive its hold buffers, which leave the input
+registers of ``adc_data[0]`` to ``adc_data[5]``, five capture FIFO entries, bit 0 of the FIFO's Gray write
+pointer and six logic gates. None of them carries a clock or lies on a port path measured here. On final-1 a
+new extraction of the final database after both sessions, the corner SPEF of the hand-off views, moved no timing
+figure of this manual by more than 0.004 ns. That comparison was not repeated on final-3, whose hand-off views
+were not built.
 
-.. list-table:: Clock insertion, measured on final-1 (ns)
+.. list-table:: Clock insertion, measured on final-3 (ns)
    :header-rows: 1
    :widths: 14 42 10 17 17
 
@@ -242,57 +246,57 @@ no timing figure measured on final-1 for this manual moves by more than 0.004 ns
    * - core_clk
      - through the pad cell (pad to core side)
      - 1
-     - 0.288
-     - 0.085
+     - 0.306
+     - 0.088
    * - core_clk
      - divide-by-two register and shift phase counter (raw clock)
      - 3
-     - 1.02 to 1.03
-     - 0.41
+     - 0.848 to 0.851
+     - 0.333 to 0.334
    * - core_clk
      - SRAM clock pins
      - 14
-     - 1.760 to 1.935
-     - 0.703 to 0.821
+     - 1.972 to 2.159
+     - 0.831 to 0.918
    * - core_clk
      - flops behind the group and unit clock gates
-     - 10,983
-     - 2.805 to 3.539, mean 2.983
-     - 1.189 to 1.580, mean 1.264
+     - 10,979
+     - 2.789 to 3.598, mean 3.003
+     - 1.165 to 1.599, mean 1.285
    * - core_clk_div2
      - output registers at the east pads (from ``core_clk``)
      - 17
-     - 2.802 to 2.814
-     - 1.093 to 1.098
+     - 3.168 to 3.187
+     - 1.188 to 1.196
    * - adc_clk
      - through the pad cell
      - 1
-     - 0.255
+     - 0.249
      - 0.077
    * - adc_clk
      - input registers at the west pads
      - 22
-     - 1.687 to 1.698
-     - 0.690 to 0.699
+     - 1.697 to 1.713
+     - 0.695 to 0.708
    * - adc_clk
      - every flop on ``adc_clk``
      - 209
-     - 1.377 to 1.701
-     - 0.556 to 0.701
+     - 1.388 to 1.714
+     - 0.565 to 0.708
    * - spi_sclk
      - through the pad cell
      - 1
-     - 0.258
-     - 0.079
+     - 0.246
+     - 0.078
    * - spi_sclk
      - every flop on ``spi_sclk``
      - 62
-     - 1.652 to 1.689
-     - 0.679 to 0.697
+     - 1.601 to 1.641
+     - 0.665 to 0.680
 
-The SRAM clock pins lead the flops by about 1.15 ns at the slow corner (the means of both), as planned for the
-read path. The 11,271 scan flops are the 10,983 on ``core_clk`` gates together with the flops on ``adc_clk``,
-``spi_sclk`` and ``core_clk_div2``.
+The SRAM clock pins lead the flops by about 0.93 ns at the slow corner (the means of both, final-3), as planned
+for the read path. The 11,267 scan flops are the 10,979 on ``core_clk`` gates together with the flops on
+``adc_clk``, ``spi_sclk`` and ``core_clk_div2``.
 
 Forwarded out_clk
 -----------------
@@ -302,7 +306,7 @@ edge leaves on ``out_clk``. The data paths carry planned delay so that the data 
 ``out_clk`` at the MAC, which takes them on the next rising edge with 6.8 ns of setup and 1.0 ns of hold into
 10 pF. The data must therefore change between 1.0 ns and 8.224 ns after ``out_clk`` rises at the pins.
 
-.. list-table:: out_clk and the decisions at the pins, final-1 (ns)
+.. list-table:: out_clk and the decisions at the pins, final-3 (ns)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -310,23 +314,23 @@ edge leaves on ``out_clk``. The data paths carry planned delay so that the data 
      - slow
      - fast
    * - ``out_clk`` rising after ``core_clk`` rising at the pins, measured
-     - 6.79 to 6.84
-     - 2.76 to 2.78
+     - 7.36 to 7.42
+     - 2.89 to 2.91
    * - ``out_clk`` high time of its 15.024 ns period, measured
-     - 6.86
-     - 7.07
+     - 6.47
+     - 6.97
    * - ``out_clk`` transition at the pin, rising and falling, measured
      - 3.75 and 3.55
      - 1.73 and 1.61
    * - ``out_data`` and ``out_valid`` change after ``out_clk`` rising at the pins, measured
-     - 4.62 to 5.61
-     - 1.68 to 2.33
+     - 4.90 to 5.69
+     - 1.86 to 2.47
    * - setup slack at the MAC, with 5% derates and 225 ps uncertainty, measured
-     - +1.604 (``out_data[14]``)
-     - +5.338 (``out_data[14]``)
+     - +1.473 (``out_data[14]``)
+     - +5.181 (``out_data[14]``)
    * - hold slack at the MAC, with 5% derates and 50 ps uncertainty, measured
-     - +2.834 (``out_data[0]``)
-     - +0.335 (``out_data[0]``)
+     - +3.053 (``out_data[2]``)
+     - +0.495 (``out_data[15]``)
    * - the same slacks from sign-off on final-1
      - setup +1.604, hold +2.834
      - setup +5.317, hold +0.346
@@ -343,8 +347,8 @@ Every output uses ``sg13g2_IOPadOut16mA`` into the board's 10 pF. The kit's Libe
 less (2.10 pF at the slow corner), but its delay and transition tables reach from 1 to 15 pF of load and from
 0.02 to 2.5 ns of input transition. At 10 pF the timer therefore reads the tables rather than extrapolating
 them, and sign-off holds these pad pins to the tables' range instead of the capacitance limit. The core side of
-the pads (``c2p``) sees 0.35 to 0.82 ns of transition on the data and ``spi_miso`` and 1.07 ns on ``out_clk`` at
-the slow corner (measured on final-1), within its limit of 2.5 ns. The pad pin has no transition limit of its
+the pads (``c2p``) sees 0.35 to 0.88 ns of transition on the data and ``spi_miso`` and 1.77 ns on ``out_clk`` at
+the slow corner (measured on final-3), within its limit of 2.5 ns. The pad pin has no transition limit of its
 own, so the library's default of 1.2 ns applies to it, and the edge into 10 pF is slower than that at every
 corner. The MAC and the host must accept edges of up to 3.75 ns (10% to 90%).
 
@@ -394,7 +398,7 @@ corner. It would give faster edges, but hardly less delay, and the timing at the
 Port timing
 -----------
 
-.. list-table:: Worst slack at the signal pins, measured on final-1 with the func constraints (ns)
+.. list-table:: Worst slack at the signal pins, measured on final-3 with the func constraints (ns)
    :header-rows: 1
    :widths: 22 34 22 22
 
@@ -404,20 +408,20 @@ Port timing
      - hold, fast
    * - ``adc_data``, ``adc_sync``, ``adc_frame``
      - arrive 1.0 to 5.5 ns after ``adc_clk`` rises
-     - +3.701 (``adc_data[17]``)
-     - +1.087 (``adc_frame``)
+     - +4.337 (``adc_data[17]``)
+     - +0.839 (``adc_frame``)
    * - ``spi_mosi``, ``spi_cs_n``
      - 22 ns of the 50 ns period, 1.0 ns hold
-     - +25.560 (``spi_cs_n``)
-     - +0.863 (``spi_mosi``)
+     - +26.056 (``spi_cs_n``)
+     - +0.822 (``spi_mosi``)
    * - ``spi_miso``
      - 22 ns, 10 pF
-     - +18.863
-     - +1.676
+     - +18.915
+     - +1.658
    * - ``out_data``, ``out_valid``
      - 6.8 ns setup and 1.0 ns hold at the MAC, 10 pF
-     - +1.604 (``out_data[14]``)
-     - +0.335 (``out_data[0]``)
+     - +1.473 (``out_data[14]``)
+     - +0.495 (``out_data[15]``)
 
 ``rst_n`` is bounded to one core period (7.512 ns) inside the chip in func and bist and to 40 ns in scan, and
 ``test_mode`` and ``test_se`` are static in each mode.
@@ -602,19 +606,19 @@ Test
      - 133.12 MHz
      - ``rst_n`` pulsed low to start. ``spi_cs_n`` high. Result on ``out_valid`` and ``out_data``.
 
-``test_se`` must be held low in func and bist mode. It reaches the scan enable of all 11,271 scan flops through
-buffers only, with no gating by the mode (final-1), so a high ``test_se`` shifts the chains in any mode and the
-chip loses its state. Sign-off times func and bist with ``test_se`` low and compares the RTL with the layout only
-with ``test_se`` low.
+``test_se`` must be held low in func and bist mode. It reaches the scan enable of all 11,267 scan flops through
+three to eleven buffers only, with no gating by the mode (final-3), so a high ``test_se`` shifts the chains in any
+mode and the chip loses its state. Sign-off times func and bist with ``test_se`` low and compares the RTL with the
+layout only with ``test_se`` low.
 
 Scan
 ----
 
-Full scan has 16 chains through 11,271 flops. Chain k (0 to 15) begins at the input register of ``adc_data[k]``
-and ends at the output register of ``out_data[k]``. The chain file of final-1 (``chains.txt`` of the flow) lists
-each chain's flops in order with their shift group.
+Full scan has 16 chains through 11,267 flops (final-3). Chain k (0 to 15) begins at the input register of
+``adc_data[k]`` and ends at the output register of ``out_data[k]``. The chain file of final-3 (``chains.txt`` of
+the flow) lists each chain's flops in order with their shift group.
 
-.. list-table:: Chains, final-1
+.. list-table:: Chains, final-3
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -622,11 +626,11 @@ each chain's flops in order with their shift group.
      - scan input
      - scan output
      - flops
-   * - 0, 1, 3, 5, 7, 8, 10, 12 and 14
+   * - 0 to 4, 6 to 9 and 11 to 14
      - ``adc_data[k]``
      - ``out_data[k]``
      - 704
-   * - 2, 4, 6, 9, 11, 13 and 15
+   * - 5, 10 and 15
      - ``adc_data[k]``
      - ``out_data[k]``
      - 705
@@ -636,7 +640,7 @@ of its group. In shift a two-bit phase counter on the raw tester clock opens one
 east group first, so each group shifts at 25 MHz and the groups' edges are 10 ns apart. A chain crosses only from
 group g to group g + 1, which shifts one tester cycle earlier, so no lockup latch is needed.
 
-.. list-table:: Shift groups, final-1
+.. list-table:: Shift groups, final-3
    :header-rows: 1
    :widths: 10 26 12 28 24
 
@@ -646,23 +650,23 @@ group g to group g + 1, which shifts one tester cycle earlier, so no lockup latc
      - pulses on tester cycle of each step
      - timing clock
    * - 3
-     - 1,587 to 2,067 (east)
-     - 2,818
+     - 1,575 to 2,067 (east)
+     - 2,817
      - 1st (0 ns)
      - ``shift_clk3``
    * - 2
-     - 1,349 to 1,588
-     - 2,818
+     - 1,338 to 1,575
+     - 2,817
      - 2nd (10 ns)
      - ``shift_clk2``
    * - 1
-     - 903 to 1,351
-     - 2,818
+     - 883 to 1,345
+     - 2,817
      - 3rd (20 ns)
      - ``shift_clk1``
    * - 0
-     - 389 to 902 (west)
-     - 2,817
+     - 389 to 886 (west)
+     - 2,816
      - 4th (30 ns)
      - ``shift_clk0``
 
