@@ -331,9 +331,9 @@ edge leaves on ``out_clk``. The data paths carry planned delay so that the data 
    * - hold slack at the MAC, with 5% derates and 50 ps uncertainty, measured
      - +3.053 (``out_data[2]``)
      - +0.495 (``out_data[15]``)
-   * - the same slacks from sign-off on final-1
-     - setup +1.604, hold +2.834
-     - setup +5.317, hold +0.346
+   * - the same slacks from sign-off on final-3
+     - setup +1.473, hold +3.053
+     - setup +5.175, hold +0.493
 
 The arrivals and transitions are nominal (derates removed) and the slacks use the constraints as written. Each
 range runs from the min analysis to the max analysis of the constraints' input drive, and each arrival is taken
@@ -712,8 +712,9 @@ first load, so its three capture edges (one capture, then two) see the phases 0,
      - Repeat from step 2, unloading the capture while the next pattern loads. Keep ``rst_n`` high throughout.
 
 ``test_se`` is held constant in each mode's timing, so the change between shift and capture is not timed. On
-final-1's final netlist the scan simulation compared 135,252 bits over five loads, four unloads and three capture
-edges with no mismatch, and counted no SRAM clock edge in shift.
+final-3's final netlist the scan simulation (``make scan-sim``) compared 135,204 bits over five loads, four
+unloads and three capture edges with no mismatch, found three registers outside the chains, and counted no SRAM
+clock edge in shift.
 
 Memory BIST
 -----------
@@ -732,8 +733,8 @@ configuration reset in bist mode. The algorithm is given in *scdma_demod specifi
    * - 2
      - Pulse ``rst_n`` low. The BIST starts when the core leaves reset.
    * - 3
-     - Wait for ``out_valid`` high. On final-1's final netlist done came within 2,569 core cycles (19.3 us)
-       after ``rst_n`` rose.
+     - Wait for ``out_valid`` high. On final-3's final netlist done came within 2,569 core cycles (19.3 us)
+       after ``rst_n`` rose (``make mbist-sim``).
    * - 4
      - Read the result word on ``out_data``, or STATUS[4] (done) and STATUS[5] (any fail) over SPI. It stays
        until the next reset. A further run needs a further ``rst_n`` pulse.
@@ -755,7 +756,7 @@ configuration reset in bist mode. The algorithm is given in *scdma_demod specifi
    * - [7] to [0]
      - frame buffers of channels 7 to 0
 
-A passing chip shows 0x4000. On final-1's final netlist the good run gave 0x4000, and a stuck-at-1 cell in macro
+A passing chip shows 0x4000. On final-3's final netlist the good run gave 0x4000, and a stuck-at-1 cell in macro
 10 (address 90, bit 5) gave 0xC400, with only bit 10 among the macro flags.
 
 
@@ -776,12 +777,12 @@ testbench's sustained run. Shift has the chains randomly filled at 25 MHz per gr
      - run
    * - full load
      - power, typical corner
-     - 153.0 mW, of which 55.3 mW in the clock network, 10.4 mW in the SRAMs and 21.3 mW in the pad cells
-     - sign-off, final-1
+     - 152.8 mW, of which 55.0 mW in the clock network, 10.4 mW in the SRAMs and 21.3 mW in the pad cells
+     - sign-off, final-3
    * - full load
      - static drop at the workload's power (limit 1.6%)
-     - VDD 7.43 mV (0.619%), VSS 7.37 mV (0.614%)
-     - sign-off, final-1
+     - VDD 7.66 mV (0.639%), VSS 7.64 mV (0.637%)
+     - sign-off, final-3
    * - full load
      - static drop at 1.25 times 131.6 mW of core power (limit 2%)
      - VDD 8.9 mV (0.75%), VSS 8.2 mV (0.68%)
@@ -792,8 +793,9 @@ testbench's sustained run. Shift has the chains randomly filled at 25 MHz per gr
      - ir-shift, final-1
 
 The sign-off power takes its activity from a simulation without cell delays, so glitch power is left out, and
-its IR analysis leaves out the pads' own current and the IOVDD and IOVSS nets. The drop peaks over the despread
-and correction logic east of the frame-buffer column, farthest from the north and south supply pads (final-1).
+its IR analysis leaves out the pads' own current and the IOVDD and IOVSS nets. On final-3 the sign-off drop peaks
+in the middle of the core east of the frame-buffer column, farthest from the north and south supply pads, at
+(1,550, 1,640) um on VDD and (1,571, 1,644) um on VSS.
 
 
 Hand-off views
@@ -892,9 +894,9 @@ Known weaknesses
 * On final-1's GDS LVS passes and DRC is clean. Every filler shape is on the 5 nm grid, TopMetal1 and TopMetal2
   are filled, and every density rule holds.
 * The kit's DRC marks 867 recommended-rule markers (Pad.fR, metal exit length) where each bond pad meets its I/O
-  cell. Sign-off does not count them, since they lie inside the pad cells.
+  cell (final-3). Sign-off does not count them, since they lie inside the pad cells.
 * The antenna check cannot judge the inputs of ``sg13g2_IOPadOut16mA`` and the bond pads, whose LEF gives no
   gate area.
 * The Liberty models of the hand-off views do not describe the MAC port (see Hand-off views).
-* Four mutants survive the testbench. Each is argued unobservable at the outputs, not proved.
+* Four mutants survive the testbench (final-3). Each is argued unobservable at the outputs, not proved.
 * The crossings and modes in the table above are safe by rule, not by structure.
