@@ -784,13 +784,13 @@ testbench's sustained run. Shift has the chains randomly filled at 25 MHz per gr
      - VDD 7.66 mV (0.639%), VSS 7.64 mV (0.637%)
      - sign-off, final-3
    * - full load
-     - static drop at 1.25 times 131.6 mW of core power (limit 2%)
-     - VDD 8.9 mV (0.75%), VSS 8.2 mV (0.68%)
-     - ir-full, final-1
+     - static drop at 1.25 times 131.5 mW of core power (limit 2%)
+     - VDD 9.3 mV (0.77%), VSS 8.5 mV (0.71%)
+     - ir-full, final-3
    * - shift, random fill
-     - static drop at 1.25 times 36.7 mW (limit 2%)
-     - VDD 2.6 mV (0.22%), VSS 2.3 mV (0.20%)
-     - ir-shift, final-1
+     - static drop at 1.25 times 36.4 mW (limit 2%)
+     - VDD 2.5 mV (0.21%), VSS 2.3 mV (0.19%)
+     - ir-shift, final-3
 
 The sign-off power takes its activity from a simulation without cell delays, so glitch power is left out, and
 its IR analysis leaves out the pads' own current and the IOVDD and IOVSS nets. On final-3 the sign-off drop peaks
