@@ -8,10 +8,10 @@ west edge and decisions leave to the MAC on the east edge. The host's SPI port i
 clock, reset and test controls enter on the north edge. The function behind the ports is given in *scdma_demod
 specification*, and the ports, frames and registers in *scdma_demod interface*.
 
-The chip is not signed off (see Known weaknesses). Every figure names its run. Run final-1 is a ``make signoff``
-of commit b843440 in a fresh clone, and its final database is the newest. Run route-10 is the flow of commit
-9415889 with its whole sign-off. Figures marked as measured on final-1 were taken from final-1's final database
-for this manual, as described under Clock insertion.
+The chip is signed off and released as 1.0. Every figure names its run. Run final-3 is a ``make signoff`` of
+commit de20794 in a fresh clone, which sign-off passed in every check, and its final database is the one handed
+off. Figures marked as measured on final-3 were taken from that database by ``make integration-figures``, as
+described under Clock insertion.
 
 
 Pad ring
@@ -231,8 +231,7 @@ the capture session's new buffer and the 18 nets that now drive its hold buffers
 registers of ``adc_data[0]`` to ``adc_data[5]``, five capture FIFO entries, bit 0 of the FIFO's Gray write
 pointer and six logic gates. None of them carries a clock or lies on a port path measured here. On final-1 a
 new extraction of the final database after both sessions, the corner SPEF of the hand-off views, moved no timing
-figure of this manual by more than 0.004 ns. That comparison was not repeated on final-3, whose hand-off views
-were not built.
+figure of this manual by more than 0.004 ns. That comparison was not repeated on final-3.
 
 .. list-table:: Clock insertion, measured on final-3 (ns)
    :header-rows: 1
@@ -838,7 +837,8 @@ is. Each Liberty model was written in a session with only its corner loaded. The
 port (``out_clk``, ``out_data``, ``out_valid``), because its outputs launch from clocks defined on internal pins,
 so a system that uses them must time that port from the netlist, the SPEF and the func SDC, as under Forwarded
 out_clk. ``make views-test`` breaks a copy of each kind of view and passes only if every read-back then fails.
-``make views`` ran on final-1's database with every read-back passing.
+``make views`` ran on final-3's database with every read-back passing, and ``make views-test`` caught all six
+broken views there.
 
 
 Rules the chip relies on
@@ -880,19 +880,11 @@ lists the crossings among them but does not time them.
 Known weaknesses
 ----------------
 
-* The chip is not signed off. Final-1's whole sign-off (commit b843440) passed 26 checks and met setup, hold,
-  slew, capacitance, antenna, LVS, DRC and the outline goals. It leaves open clock slew at one register at the
-  typical corner, 185.26 ps against 150 ps (the read register of frame buffer 6, bit 17), and the RTL comparison
-  below. It fails DRC and electrical only on rows of the pending list that commit b843440 still carried and that
-  no longer apply. Route-10 (commit 9415889) had missed hold in shift and capture mode by up to 0.082 ns, slew at
-  two pins of one net, one antenna net, two TopMetal2 notches where the west and east VDD straps met their pads,
-  and the outline goals, with clock slew at 150.61 ps at another register.
-* Sign-off's comparison of the RTL with the layout stays open. It proves the despread control's code table, but
-  synthesis ties the low bit of each track level, a register without reset that is only ever loaded with 1, and
-  the 84 tracking registers that it reaches cannot be decided (final-1). The testbench passes on the final
-  netlist.
-* On final-1's GDS LVS passes and DRC is clean. Every filler shape is on the 5 nm grid, TopMetal1 and TopMetal2
-  are filled, and every density rule holds.
+* The frame buffer's read mux gathers its eight inputs along the whole frame-buffer column and holds the chip's
+  worst setup slack, +0.178 ns at the slow corner on final-3. A run of the same flow with other placement
+  (final-2) missed it by 0.034 ns, so a change to the frame buffer's placement needs a full sign-off.
+* On final-3's GDS LVS passes and DRC is clean on all 863 rules with density. Every filler shape is on the 5 nm
+  grid, TopMetal1 and TopMetal2 are filled, and every density rule holds.
 * The kit's DRC marks 867 recommended-rule markers (Pad.fR, metal exit length) where each bond pad meets its I/O
   cell (final-3). Sign-off does not count them, since they lie inside the pad cells.
 * The antenna check cannot judge the inputs of ``sg13g2_IOPadOut16mA`` and the bond pads, whose LEF gives no

@@ -94,7 +94,7 @@ Known weaknesses that are not failing items:
 - `test_se` reaches every scan flop through buffers only, so it must be held low in func and bist mode.
 - With the read registers at the macros' pins, the frame buffer's read mux gathers its eight inputs along the whole
   frame-buffer column and holds the chip's worst setup slack: +0.178 ns on final-3, +0.078 ns on final-1 and
-  -0.034 ns on final-2, whose flow differed from final-1's only by placement noise. Its select registers sit
+  -0.034 ns on final-2, which ran final-1's flow on a netlist that differs only by the slicer change. Its select registers sit
   under the frame buffers' gated tree, which arrives late (up to 3.86 ns against a core mean of 3.26 ns at the
   slow corner on final-3), and the mux nets run up to a millimetre.
 - The func ECO repairs with the nets that it changes timed without their wires, so its own closing figure is not
@@ -153,10 +153,14 @@ DRC rules, which the release run leaves out at this size, ran and passed in fina
 
 Each Liberty model is written in a session of its own with only its corner loaded. `make views-test` breaks a
 copy of each kind of view (a truncated GDS and Liberty, a LEF pin dropped, a garbled SDC command, a misnamed port,
-a net dropped from a SPEF) and passes only if every read-back fails; on route-8's database it caught all six.
-`make views` ran on final-1's database with every read-back passing (abstract of 54 pins, west 27, east 22,
-south 10, north 11, obstructions on Metal1 to TopMetal2; GDS of 2,455.20 by 3,020.22 um; netlist of 168,235
-instances).
+a net dropped from a SPEF) and passes only if every read-back fails; on final-3's database it caught all six
+(`PASS 6 of 6 broken views fail their read-back`). `make views` ran on final-3's database with every read-back
+passing (abstract of 54 pins, west 27, east 22, south 10, north 11, obstructions on Metal1 to TopMetal2; GDS of
+2,455.20 by 3,020.22 um; netlist of 168,315 instances), and the fast model's delays are the fast corner's
+(`spi_miso` rising from 2.46 ns, against 6.47 ns in the slow model).
+
+`make integration-figures` measures the integration manual's figures (pads, clock insertion, forwarded clock,
+pin slacks, scan enable tree) on the final database, one corner per OpenSTA session.
 
 ## Tools
 
