@@ -57,3 +57,6 @@ timing::
 Extracted again and timed by the same session, the trial database read 0.00 ns on ``read_data[23]`` (met to two
 decimals) and +0.07 ns on ``read_data[22]``: the second round's own view was again about 0.05 ns better than its
 extraction, for the same reason. Sign-off did not judge that trial database.
+
+A fresh clone of final-3's commit with the second round added to the flow was started as well and stopped after
+its first func ECO round, once final-3 had passed; it judged nothing, and the second round is not in the flow.

@@ -29,6 +29,11 @@ Flow lines::
     eco: 125 nets routed again
     fill:  322.6 s  every filler shape on the grid and every density within the kit's rules
 
+The trunk step was first run alone on final-1's placed database (the CTS stage from final-1's
+``6_detail_place.odb``): it moved 16 registers and buffered 9, the slow-sink step then found no pin over its aim
+against final-1's 8, and the stage's closing figures were unchanged (setup -0.013 ns, hold -1.036 ns before
+repair, as in final-1).
+
 Global routing had no overflow. With the registers off the trunk nets, the slow-sink step found no clock pin over
 its aim (final-1: 8 pins). The func ECO's own timing again ended on ``macro_address[63]`` at -0.764 ns, a path
 that sign-off met (final-2 describes why that view is stale). Detailed routing took 1,538 s, the func ECO

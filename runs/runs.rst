@@ -170,7 +170,7 @@ standard cells without fill, with macros and pads left out.
      - 1,117,663
      - :doc:`route_10`
    * - rtl-1
-     - 3baefb1, and a keep attribute on a placed database
+     - 3baefb1, a keep attribute on a placed database, and 016ad04 on a placed database
      - RTL comparison only
      - not timed
      - not timed

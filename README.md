@@ -176,7 +176,8 @@ from `signoff run signoff/scdma_demod.toml` is a sign-off.
 It installs pytest, runs the model tests, `signoff run --only lock,design,bench,mutants,coverage`, synthesis,
 the floorplan with pads, macros and power grid, scan flop swap, global placement, shift group assignment and
 chain stitching, detailed placement, the floorplan and scan check, and `signoff run --early` on the placed
-database. It passed in a fresh clone of commit e4adfff, whose flow is that of final-1, in about 10 minutes. `make signoff` rebuilds the chip from
+database. It passed in a fresh clone of commit 457d8d6 (release 1.0), whose flow is that of final-3, with an
+empty HOME, in about 11 minutes (`ci: 5 passed, 0 failed`). `make signoff` rebuilds the chip from
 a clean checkout through the clock tree, repair in every mode, global and detailed routing, finish, ECO and GDS,
 then runs `signoff run signoff/scdma_demod.toml` and the own checks (scan shift, memory BIST, four-state reset,
 hold-buffer area, utilization, clock report and both IR workloads) on the final database; it takes about two and
