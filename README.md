@@ -20,10 +20,11 @@ The chip is **signed off** and **released as 1.0**. The run of record is final-3
 of commit de20794 with an empty build folder (runs/final_3.rst), which ended with `SIGNOFF PASS scdma_demod: 30
 passed; not applicable: frozen, rebuilt, levels, faults`, with an empty `signoff/pending`, and every own script
 passed on the same database. `signoff run --release` on that database then passed all 30 checks under the
-release bars (runs/release_2.rst). The head commit builds the same chip: its flow, RTL, scripts, constraints and
-sign-off configuration equal de20794's, and later commits bring documents, run records and the record of figures
-(`runs/signoff.csv`, rewritten by `signoff run --record` from final-3's database) only. Figures below name their
-run.
+release bars (runs/release_2.rst). The head commit builds the same chip: its flow, RTL, constraints, sign-off
+configuration and the scripts that `make signoff` runs equal de20794's. Later commits bring documents, run
+records, the record of figures (`runs/signoff.csv`, rewritten by `signoff run --record` from final-3's database)
+and the scripts of `make integration-figures`, which `make signoff` does not run; a fresh-clone `make signoff` of
+the head commit itself was not run. Figures below name their run.
 
 On final-3's database sign-off met setup and hold in func, bist, shift and capture at the slow, typical and fast
 corners, every slew and capacitance limit, the clock checks, the antenna rule, the outline goals, IR drop, DRC
@@ -177,7 +178,7 @@ It installs pytest, runs the model tests, `signoff run --only lock,design,bench,
 the floorplan with pads, macros and power grid, scan flop swap, global placement, shift group assignment and
 chain stitching, detailed placement, the floorplan and scan check, and `signoff run --early` on the placed
 database. It passed in a fresh clone of commit 457d8d6 (release 1.0), whose flow is that of final-3, with an
-empty HOME, in about 11 minutes (`ci: 5 passed, 0 failed`). `make signoff` rebuilds the chip from
+empty HOME, in about 9 minutes (`ci: 5 passed, 0 failed`). `make signoff` rebuilds the chip from
 a clean checkout through the clock tree, repair in every mode, global and detailed routing, finish, ECO and GDS,
 then runs `signoff run signoff/scdma_demod.toml` and the own checks (scan shift, memory BIST, four-state reset,
 hold-buffer area, utilization, clock report and both IR workloads) on the final database; it takes about two and
