@@ -134,7 +134,7 @@ at 35 to 45, at most about 80, so the tree was left as it is.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `release-1.0`, which carries runs/release_2.rst, final-3's `runs/signoff.csv`
+Release 1.0 is commit 457d8d6 (tag `release-1.0`), which carries runs/release_2.rst, final-3's `runs/signoff.csv`
 and the hand-off notes for final-3's database. `signoff run --release` on final-3's database (runs/release_2.rst), after `signoff run --record`
 had written `runs/signoff.csv` from the same database, passed all 30 checks with nothing pending. The kit's extra
 DRC rules, which the release run leaves out at this size, ran and passed in final-3's whole sign-off.
