@@ -43,8 +43,10 @@ compared with final-1's ``runs/signoff.csv`` and failed on the count of endpoint
 against 4,496).
 
 The func ECO's own timing had ended at -0.747 ns on ``macro_address[63]``, a path that sign-off met, while
-sign-off's miss lay elsewhere. The ECO repairs with the nets it changed timed without their wires, so its view
-after the slew repairs was stale. The flow's timing of the same session on the extraction that follows the ECO
+sign-off's miss lay elsewhere. Its view after the slew repairs was stale: a net that the ECO buffers keeps its
+extracted wire on the driver's side, so the ``a221oi_1`` ahead of the new ``eco_drive`` buffer still drove the
+whole net there, and the net behind the buffer had no wire at all. Timed on the extraction that follows the ECO,
+the same path has +1.40 ns. The flow's timing of the same session on the extraction that follows the ECO
 (``final_slow.spef``) read sign-off's figures (-0.03 ns on ``read_data[23]``, -0.01 ns on ``read_data[14]``,
 +0.07 ns on ``read_data[22]``). A second func ECO round on that extraction, run as a trial on a copy of this
 database (eco2try: ``ECO_ROUND=2``), added 2 buffers, routed 6 nets again and ended at +0.056 ns in its own

@@ -98,8 +98,10 @@ Known weaknesses that are not failing items:
   -0.034 ns on final-2, which ran final-1's flow on a netlist that differs only by the slicer change. Its select registers sit
   under the frame buffers' gated tree, which arrives late (up to 3.86 ns against a core mean of 3.26 ns at the
   slow corner on final-3), and the mux nets run up to a millimetre.
-- The func ECO repairs with the nets that it changes timed without their wires, so its own closing figure is not
-  sign-off's: on final-3 it ended at -0.764 ns on a path that sign-off met. A second func round on the new
+- The func ECO's own timing after its slew repairs is stale, since a buffered net keeps its extracted wire on the
+  driver's side and the new net has none, so its closing figure is not sign-off's: on final-3 it ended at
+  -0.764 ns on a path that sign-off met (on final-2 the same path read +1.40 ns on the new extraction), and its
+  repair effort went there rather than to the read mux. A second func round on the new
   extraction closed final-2's miss only to 0.00 ns in a trial (runs/final_2.rst) and is not in the flow.
 - The spread of clock arrival within the gated trees is not designed (see Clock tree).
 - The Liberty models of the hand-off views have no arcs for the MAC port (`out_clk`, `out_data`, `out_valid`),
