@@ -60,5 +60,15 @@ Extracted again and timed by the same session, the trial database read 0.00 ns o
 decimals) and +0.07 ns on ``read_data[22]``: the second round's own view was again about 0.05 ns better than its
 extraction, for the same reason. Sign-off did not judge that trial database.
 
+A second trial on final-2's routed database before its ECO (eco3try) kept the first round to the slew and hold
+repairs and left setup repair to the second round, with a margin of 0.1 ns::
+
+    routed func, round 2: setup slow -1.213 ns (total -4.198), hold fast 0.050 ns (total 0.000), hold slow 0.190 ns (total 0.000)
+        final |       0 |      17 |        0 |      0 |     2 |    +0.0% |   -0.106 |       -0.1 |       -0.1 |      1 | u_core.u_frame_buffer.read_data\[22\]$_DFFE_PP_/D
+
+Extracted again, that database read -0.10 ns on ``read_data[22]``, worse than the single round's -0.034 ns. The
+slew repairs alone leave the read mux 1.2 ns short, and neither order of the ECO's repairs gives it margin; the
+mux needs a change of structure or placement rather than a later repair.
+
 A fresh clone of final-3's commit with the second round added to the flow was started as well and stopped after
 its first func ECO round, once final-3 had passed; it judged nothing, and the second round is not in the flow.

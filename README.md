@@ -95,14 +95,15 @@ Known weaknesses that are not failing items:
 - `test_se` reaches every scan flop through buffers only, so it must be held low in func and bist mode.
 - With the read registers at the macros' pins, the frame buffer's read mux gathers its eight inputs along the whole
   frame-buffer column and holds the chip's worst setup slack: +0.178 ns on final-3, +0.078 ns on final-1 and
-  -0.034 ns on final-2, which ran final-1's flow on a netlist that differs only by the slicer change. Its select registers sit
-  under the frame buffers' gated tree, which arrives late (up to 3.86 ns against a core mean of 3.26 ns at the
-  slow corner on final-3), and the mux nets run up to a millimetre.
+  -0.034 ns on final-2, which ran final-1's flow on a netlist that differs only by the slicer change. Its select
+  register drives about 350 fF and the mux gates up to 160 fF over long nets along the column (final-3), and its launch
+  and capture registers may fall in different gated trees (final-2: launch 0.83 ns after capture, from the
+  frame buffers' late tree).
 - The func ECO's own timing after its slew repairs is stale, since a buffered net keeps its extracted wire on the
   driver's side and the new net has none, so its closing figure is not sign-off's: on final-3 it ended at
-  -0.764 ns on a path that sign-off met (on final-2 the same path read +1.40 ns on the new extraction), and its
-  repair effort went there rather than to the read mux. A second func round on the new
-  extraction closed final-2's miss only to 0.00 ns in a trial (runs/final_2.rst) and is not in the flow.
+  -0.764 ns on a path that sign-off met (on final-2 the same path read +1.40 ns on the new extraction). Two
+  trials of a second func round on final-2's database ended at 0.00 ns and -0.10 ns on the read mux
+  (runs/final_2.rst); neither is in the flow, and the mux needs a change of structure or placement.
 - The spread of clock arrival within the gated trees is not designed (see Clock tree).
 - The Liberty models of the hand-off views have no arcs for the MAC port (`out_clk`, `out_data`, `out_valid`),
   whose outputs launch from clocks defined on internal pins; integration must time that port from the SDC and
