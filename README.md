@@ -94,11 +94,11 @@ Known weaknesses that are not failing items:
   see an uncontrolled phase.
 - `test_se` reaches every scan flop through buffers only, so it must be held low in func and bist mode.
 - With the read registers at the macros' pins, the frame buffer's read mux gathers its eight inputs along the whole
-  frame-buffer column and holds the chip's worst setup slack: +0.178 ns on final-3, +0.078 ns on final-1 and
-  -0.034 ns on final-2, which ran final-1's flow on a netlist that differs only by the slicer change. Its select
-  register drives about 350 fF and the mux gates up to 160 fF over long nets along the column (final-3), and its launch
-  and capture registers may fall in different gated trees (final-2: launch 0.83 ns after capture, from the
-  frame buffers' late tree).
+  frame-buffer column and holds the chip's worst setup slack: +0.178 ns on final-3, +0.078 ns on final-1 and -0.034
+  ns on final-2, which ran final-1's flow on a netlist that differs only by the slicer change. Its select register
+  drives about 350 fF and the mux gates up to 160 fF over long nets along the column (final-3), and its launch and
+  capture registers may fall in different gated trees (final-2: launch 0.83 ns after capture, from the frame
+  buffers' late tree).
 - The func ECO's own timing after its slew repairs is stale, since a buffered net keeps its extracted wire on the
   driver's side and the new net has none, so its closing figure is not sign-off's: on final-3 it ended at
   -0.764 ns on a path that sign-off met (on final-2 the same path read +1.40 ns on the new extraction). Two
