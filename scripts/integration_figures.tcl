@@ -1,22 +1,22 @@
+source [file dirname [info script]]/../flow/settings.tcl
+
 # one corner a session, since generated clocks mix the corners' latencies when several are loaded
 set corner $::env(FIGURES_CORNER)
 set database_dir $::env(FIGURES_DATABASE_DIR)
 set_thread_count $::env(FIGURES_THREADS)
 
-# standard cells come from the platform, as the flow and sign-off read them. The kit's newer copy gives pin
-# capacitance ranges, which move the arrivals by about 0.02 ns.
-set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# standard cells and SRAMs as the flow reads them, I/O cells from the kit as sign-off reads them. The kit's newer
+# standard-cell copy gives pin capacitance ranges, which move the arrivals by about 0.02 ns.
 set corner_names {
   slow {stdcell slow_1p08V_125C io slow_1p08V_3p0V_125C sram slow_1p08V_125C}
   fast {stdcell fast_1p32V_m40C io fast_1p32V_3p6V_m40C sram fast_1p32V_m55C}
 }
 set names [dict get $corner_names $corner]
 set libraries [list \
-  $platform_lib/sg13g2_stdcell_[dict get $names stdcell].lib \
-  $kit/sg13g2_io/lib/sg13g2_io_[dict get $names io].lib]
-foreach master {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
-  lappend libraries $kit/sg13g2_sram/lib/${master}_[dict get $names sram].lib
+  $platform_dir/lib/sg13g2_stdcell_[dict get $names stdcell].lib \
+  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_[dict get $names io].lib]
+foreach master $sram_masters {
+  lappend libraries $sram_dir/lib/${master}_[dict get $names sram].lib
 }
 set spef $database_dir/final_$corner.spef
 foreach file [concat [list $database_dir/final.odb $spef $::env(FLOW_SDC)] $libraries] {
