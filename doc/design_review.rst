@@ -172,3 +172,163 @@ Later cases
      - medium
      - The SRAM clock gate is off while ``test_mode`` is 01 and ``test_se`` is 1.
      - handled in the specification; the scan shift simulation counts macro clock edges in shift, 0 on final-3's final netlist (de20794), and 197,400 with the gate forced open on the placed netlist (4e069e7)
+
+Findings of the release 1.1 plan reviews
+========================================
+
+The plan of release 1.1, a capture overflow flag made as a functional ECO on release 1.0's database with spare
+cells, was reviewed in the same way before the change was specified, with attention to limits, errors, mode
+changes and budgets, and that review found E1 to E5. A second review of the same plan, made in the same way,
+found E6 to E11. The findings below were fixed in the plan and the specification, except that E6's preferred fix
+is not taken in release 1.1 for the reason given in its row, and no requirement was eased. The first review found
+that the new flops keep the chains within 5% and the groups near 25%, and that the spare cells add about 0.1 point
+of utilization. The second found sound the full compare, the absence of false drops at the specified clocks (at
+most six of eight entries seen in use), slot reuse, the crossing constraints, the four-phase handshake, the 0 or 1
+of a STATUS read, the 18 new flops with their resets and chains, and the unchanged datapath latency. The bench
+cases named here are cases of the patched testbench on the patched RTL, given by what they check, and none of them
+has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 24 20 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E1
+     - A sample is lost only while ``core_clk`` is stopped or slow. A one-cycle pulse on ``adc_clk`` is then never
+       sampled, and a toggle flipped an even number of times shows nothing when ``core_clk`` restarts. After a
+       clear and a capture reset, a core-side synchronizer reset by ``rst_n`` alone still held 1 and set the flag
+       with no sample lost.
+     - high
+     - The flag is a sticky level on ``adc_clk``, crossed by ``sync_2ff`` and cleared by a four-phase handshake
+       from the write of 1. A loss on the clearing edge keeps the flag. ``rst_n``, CONTROL[0] and CONTROL[1] each
+       clear both sides.
+     - bench: one lost sample; ``core_clk`` stopped across an odd and an even number of lost samples; each reset
+       alone after an overflow; a loss on the clearing edge; model tests
+       test_lost_sample_abandons_its_interval_at_the_next_adc_sync, test_loss_after_a_clear_sets_the_flag_again
+       and test_each_reset_clears_overflow
+     - model tests pass; bench not yet run
+   * - E2
+     - A spare scan flop stood in no chain. A new flop hung on the nearest clock leaf could give that leaf a ninth
+       sink, or come under the next group's gate, so that it shifted with the wrong group and a bit was lost at
+       the crossing. An ``adc_clk`` flop placed east of the first group boundary did the same.
+     - high
+     - Spare flops are plain flops outside the chains, with their inputs tied low. Each new flop goes on a leaf
+       with room under its own group's gate or gets a clock buffer of its own, and the ``adc_clk`` flops stay
+       west of the first group boundary.
+     - scan shift simulation of all 16 chains on the ECO database; the floorplan and scan check on the ECO
+       database
+     - not yet run
+   * - E3
+     - The new paths from the read pointer into ``u_read_sync`` and from the flag into ``u_overflow_sync`` have
+       no hold check in func, where the clocks are asynchronous. In shift and capture both ends run on the tester
+       clock through trees about 0.5 ns apart at the fast corner, and an ECO closed in func alone left them
+       unrepaired.
+     - high
+     - The ECO repairs and reports setup and hold in func, bist, shift and capture, times capture on a fresh
+       extraction, and places a new buffer where a resize would move a cell of release 1.0.
+     - sign-off setup and hold in func, bist, shift and capture at every corner on the ECO database
+     - not yet run
+   * - E4
+     - The plan changed the RTL at the head, so release 1.0 could be rebuilt only from an older commit. That fails
+       in a shallow clone and adds a second full build to every trial, and the requirements keep the frozen
+       design's RTL and scripts as they are.
+     - high
+     - ``rtl/`` and the flow stay as released. ``eco/`` holds the patches and the ECO script, make applies the
+       patches to a copy, and the ECO configuration has the same limits, a [frozen] table on release 1.0's final
+       database and its own goals. Release 1.0's sign-off runs beside the ECO stage.
+     - ``make signoff`` in a fresh clone, with both configurations and the lock
+     - not yet run
+   * - E5
+     - A failing overflow test kept as a listed miss fails the bench, gate-level simulation and mutants, so the
+       verdict could never be PASS, while a pending row under which nothing fails must be removed. The plan's
+       conditions for done contradicted each other.
+     - medium
+     - Release 1.1 is done at SIGNOFF PASS with empty pending lists, or at SIGNOFF OPEN with only targets missed
+       by three attempts listed and the README saying so.
+     - the run of record of release 1.1
+     - not yet run
+   * - E6
+     - With ``adc_sync`` on every interval, one lost sample left the rest of its interval one sample late, so the
+       next ``adc_sync`` came before sample 2,047 and the interval was abandoned. The later intervals of the frame
+       were numbered one lower and decoded with the hop offset of the interval before, which gave wrong logical
+       codes, owners and modulations. No interval ended the frame, so the frame-end update was skipped and the
+       next frame started with an accumulator clear (about 290 cycles). A loss in a frame's first interval lost
+       the frame start too. With 256-interval frames the damage lasted up to 6.4 ms, where the plan named only
+       the interval.
+     - high
+     - The preferred fix, which marks the next accepted entry after a loss and unlocks capture on it, is not
+       taken in release 1.1. It widens the FIFO and changes its read side, so the ECO grows, and the host
+       procedure bounds the damage. The specification and the interface state the outcome. On STATUS[6] = 1 the
+       host discards every word since the last read of 0 up to the next frame start, and a capture reset pulse
+       realigns capture at the next frame start.
+     - model tests test_lost_sample_abandons_its_interval_at_the_next_adc_sync,
+       test_lost_sample_leaves_the_rest_of_the_frame_one_hop_step_behind and
+       test_lost_sample_in_a_first_interval_misses_the_frame_start; bench: a lost sample with ``adc_sync`` on
+       every interval and hopping on, and the loss of a frame's first sample, both checked word by word against
+       the model
+     - model tests pass; bench not yet run
+   * - E7
+     - The interface said that the register file is reset by ``rst_n`` only, while CONTROL[0] and CONTROL[1]
+       also clear STATUS[6], so the datapath reset pulse erased the record of losses unseen. It held the bit-6
+       clear to the eight-core-cycle write rule, which the clear does not keep. It gave no outcome for a clear
+       on the ``adc_clk`` edge of a loss, a clear written while capture is in reset or while ``adc_clk`` is
+       stopped, and a read while the flag sets.
+     - medium
+     - The interface names STATUS[6] as the exception to the register-file reset and the bit-6 clear as the
+       exception to the write rule, has the host read STATUS before a reset pulse, and gives each of these
+       outcomes among the requests that meet and the resets in mid-traffic.
+     - bench: each reset alone after an overflow; a loss on the clearing edge; a write of 1 while capture is
+       held in reset and while ``adc_clk`` is stopped; a read that lands on the set
+     - not yet run
+   * - E8
+     - The plan put the set two to three ``core_clk`` edges after the lost sample and a clear about two
+       ``adc_clk`` and two ``core_clk`` periods after the write. The crossing constraint allows 7.512 ns, a whole
+       ``core_clk`` period, before the first synchronizer stage, so the set can take four edges, the clearing
+       edge comes three or four ``adc_clk`` edges after the write is taken, and STATUS[6] can read 1 for up to
+       116.4 ns after the 24th ``spi_sclk`` edge, past the write rule.
+     - low
+     - The specification counts each latency edge by edge from the RTL and the constraint and states it once, in
+       edges and in nanoseconds at the specified clocks. The interface and the integration notes refer to it.
+       The count of entries that the writer can see in use is redone the same way (at most six of eight).
+     - bench: the set and the clear followed edge by edge, with both clocks stepped by whole edges, against the
+       specification's latency table
+     - not yet run
+   * - E9
+     - A clear erases every loss before its clearing edge, including losses after the host's write, which no
+       read then reports. At the specified clocks that window runs 39.4 to 86.4 ns from the write's 24th
+       ``spi_sclk`` edge, and up to 251.7 ns for a write that becomes a pending clear. The plan did not state it.
+     - low
+     - The specification states the window in edges and nanoseconds, with and without a pending clear. The
+       interface says that such losses are erased, and the host writes the clear right after its read of 1, so
+       that they fall among the discarded words.
+     - bench: a loss between a write of 1 and its clearing edge, and one before the clearing edge of a pending
+       clear, both erased
+     - not yet run
+   * - E10
+     - The spare cells serve no function in this change, and the spare flops are not scanned, which
+       contradicted the specification's statement that the divide-by-two register and the phase counter are
+       the only flops not scanned.
+     - low
+     - The spare cells stay, because they let a later change be made in the metal layers alone, which release
+       1.0, with no spare cells, does not allow. The specification lists the spare flops among the unscanned flops as plain
+       ``sg13g2_dfrbp_1`` cells with clock, data and reset tied low, in no chain and serving no function until a
+       later change, and gives the spare table measured on a development run of the ECO stage.
+     - scan shift simulation of all 16 chains on the ECO database, with the spare flops outside the chains; the
+       spare report of the ECO stage
+     - development run of the ECO stage: 28 clusters on a 250 um grid, 308 cells with their tie cells,
+       4,064.3 um2; scan simulation not yet run
+   * - E11
+     - The plan's tests left out a reset while ``clear_request`` and ``clear_seen`` are both 1, a write of 1 to
+       STATUS[6] in the first core cycle after CONTROL[1] is released while ``adc_clk`` is stopped, ``adc_clk``
+       stopping in mid-handshake, a read that lands on the set, and a loss on the clearing edge of a pending
+       clear.
+     - low
+     - The specification and the interface give the outcome of each case, and each becomes a bench case of
+       release 1.1.
+     - bench: each of the five cases
+     - not yet run

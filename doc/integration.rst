@@ -13,6 +13,9 @@ commit de20794 in a fresh clone, which sign-off passed in every check, and its f
 off. Figures marked as measured on final-3 were taken from that database by ``make integration-figures``, as
 described under Clock insertion.
 
+Release 1.1 adds a capture overflow flag, STATUS[6], made as a functional ECO on release 1.0's database. It is not
+yet signed off, and every figure below is release 1.0's unless it is marked as release 1.1.
+
 
 Pad ring
 ========
@@ -523,9 +526,9 @@ given in *scdma_demod interface*, section Registers.
      - 0
    * - 0x02
      - STATUS
-     - R, [3] W1C
-     - [5] BIST fail of any macro, [4] BIST done, [3] access error, [2] access read data ready, [1] access busy,
-       [0] commit pending
+     - R, [3] and [6] W1C
+     - [6] capture overflow (release 1.1, 0 in release 1.0), [5] BIST fail of any macro, [4] BIST done, [3] access
+       error, [2] access read data ready, [1] access busy, [0] commit pending
      - 0
    * - 0x03
      - FRAME_LENGTH
@@ -569,6 +572,16 @@ given in *scdma_demod interface*, section Registers.
      -
 
 Bits not named read as 0.
+
+Capture overflow
+----------------
+
+From release 1.1 STATUS[6] is set by every sample that the capture FIFO drops because it is full, and it stays set
+until the host writes 1 to it or a reset of capture clears it. The FIFO fills only while ``core_clk`` is stopped
+or runs below about 85 MHz, so a 1 means that the board's core clock failed while samples arrived. One lost sample
+costs the rest of its frame, and a loss in a frame's first interval can cost the next frame as well. The host
+software must react to STATUS[6] as *scdma_demod interface*, section Capture overflow, describes. The delays of
+the flag and of its clear are given in *scdma_demod specification*, section Release 1.1 capture overflow flag.
 
 
 Test
@@ -683,14 +696,14 @@ shift, so the macros are written and read by a capture edge but keep their conte
 are not in the chains, and their contents are undefined after power-up. The scan simulation therefore fills them
 with known data, and a pattern set must model them or mask the registers that take their read data.
 
-The divide-by-two register and the two bits of the phase counter are the only flops outside the chains. Both are
-reset by ``rst_n`` (the divider to 0, the counter to group 3) and clocked by every rising ``core_clk`` edge. The
-divider therefore holds the parity of the number of rising ``core_clk`` edges since ``rst_n`` rose. Every load
-is a multiple of four edges, so the divider's phase at a capture edge is the parity of the edges between
-``rst_n`` rising and the first load plus the number of capture pulses already applied. The output port pops its
-FIFO and loads its holding register only in a cycle where the divider is 1, so a pattern generator must model the
-divider as a toggle flop of known phase. In the scan simulation two edges pass between ``rst_n`` rising and the
-first load, so its three capture edges (one capture, then two) see the phases 0, 1 and 0.
+In release 1.0 the divide-by-two register and the two bits of the phase counter are the only flops outside the
+chains. Both are reset by ``rst_n`` (the divider to 0, the counter to group 3) and clocked by every rising
+``core_clk`` edge. The divider therefore holds the parity of the number of rising ``core_clk`` edges since
+``rst_n`` rose. Every load is a multiple of four edges, so the divider's phase at a capture edge is the parity of
+the edges between ``rst_n`` rising and the first load plus the number of capture pulses already applied. The output
+port pops its FIFO and loads its holding register only in a cycle where the divider is 1, so a pattern generator
+must model the divider as a toggle flop of known phase. In the scan simulation two edges pass between ``rst_n``
+rising and the first load, so its three capture edges (one capture, then two) see the phases 0, 1 and 0.
 
 .. list-table:: Scan procedure, as the scan simulation applies it
    :header-rows: 1
@@ -714,6 +727,43 @@ first load, so its three capture edges (one capture, then two) see the phases 0,
 final-3's final netlist the scan simulation (``make scan-sim``) compared 135,204 bits over five loads, four
 unloads and three capture edges with no mismatch, found three registers outside the chains, and counted no SRAM
 clock edge in shift.
+
+Scan in release 1.1
+-------------------
+
+Release 1.1 adds 18 scan flops, all in group 0: the write side's read-pointer synchronizer, the clear
+synchronizer, the flag and its acknowledge on ``adc_clk``, and the flag synchronizer and the two clear handshake
+flops on ``core_clk`` (*scdma_demod specification*, section Release 1.1 capture overflow flag). They are stitched
+into group 0 chains where they are placed, so the chains and their lengths change and the tester program needs
+the chain file of the ECO database and patterns generated from the netlist of release 1.1. A load or unload still
+takes four tester cycles per bit of the longest chain, and the shorter chains take padding bits first in each load.
+
+The spare flops of release 1.1 (``sg13g2_dfrbp_1``, one in each spare cluster) are outside the chains, together
+with the divide-by-two register and the phase counter. Their clock, data and reset inputs are tied low, so they
+hold 0 and a pattern generator treats them as constants.
+
+.. list-table:: Scan, release 1.1
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - plan
+     - ECO database
+   * - scan flops
+     - 11,285
+     - not yet measured
+   * - flops of group 0
+     - 2,834 (25.1%)
+     - not yet measured
+   * - chain lengths
+     - within 5% of each other
+     - not yet measured
+   * - tester cycles for a load or unload
+     - four per bit of the longest chain
+     - not yet measured
+   * - flops outside the chains
+     - 3 and one spare flop per cluster (28 on a development run of the ECO stage)
+     - not yet measured
 
 Memory BIST
 -----------
@@ -862,8 +912,9 @@ lists the crossings among them but does not time them.
        idles.
    * - ``core_clk`` running at 133.12 MHz whenever ``adc_clk`` runs and capture is out of reset, with
        ``adc_clk`` at 81.92 MHz
-     - The capture FIFO has no full flag. It cannot overflow while the core side never stalls and ``core_clk``
-       is faster than ``adc_clk``.
+     - The capture FIFO cannot overflow while the core side never stalls and ``core_clk`` is faster than
+       ``adc_clk``. Release 1.0 has no full flag, so a breach loses samples unseen. From release 1.1 the FIFO drops
+       the samples that find it full and sets STATUS[6].
    * - capture reset only after the last word of any interval in decode
      - Capture restarts at frame-buffer half 0, which an interval still in decode may need.
    * - ``test_se`` held low in func and bist mode

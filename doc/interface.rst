@@ -281,16 +281,18 @@ a rising edge so that the host samples it on the next rising edge. Every frame b
    * - input and output budget against spi_sclk at the pins
      - 22 ns, 10 pF on spi_miso
 
-A write takes effect in the core at most eight core cycles after the 24th rising edge. A read returns the register
-as the core copies it, a few core cycles after the eighth rising edge. A frame cut short by ``spi_cs_n`` rising
-before its last bit has no effect, and clocks after the last bit are ignored.
+A write takes effect in the core at most eight core cycles after the 24th rising edge. The clear of STATUS[6] is
+the one exception, because it crosses to ``adc_clk`` and back (section Capture overflow). A read returns the
+register as the core copies it, a few core cycles after the eighth rising edge. A frame cut short by ``spi_cs_n``
+rising before its last bit has no effect, and clocks after the last bit are ignored.
 
 
 Registers
 =========
 
 All registers are 16 bits. Reads of undefined addresses and of write-only registers return 0, and writes to
-them are ignored. The register file is reset by ``rst_n`` only.
+them are ignored. The register file is reset by ``rst_n`` only, except STATUS[6], which the datapath reset
+(CONTROL[0]) and the capture reset (CONTROL[1]) also clear.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -310,9 +312,9 @@ them are ignored. The register file is reset by ``rst_n`` only.
      - [0] datapath reset, [1] capture reset. Each holds its domain in reset while 1. Reset value 0.
    * - 0x02
      - STATUS
-     - R, [3] W1C
+     - R, [3] and [6] W1C
      - [0] commit pending, [1] access busy, [2] access read data ready, [3] access error, [4] BIST done,
-       [5] BIST fail (any macro)
+       [5] BIST fail (any macro), [6] capture overflow (from release 1.1, reads 0 in release 1.0)
    * - 0x03
      - FRAME_LENGTH
      - RW
@@ -359,6 +361,81 @@ An access runs from the write that starts it until it is done, and STATUS[1] is 
 * The access error stays set until the host writes 1 to STATUS[3].
 
 
+Capture overflow
+================
+
+From release 1.1 STATUS[6] reports samples lost at the capture FIFO. In release 1.0 it reads 0 and writes to it
+have no effect.
+
+A sample is lost when it arrives while the write side of the capture FIFO sees the FIFO full. This can happen
+only while ``core_clk`` is stopped or runs below about 85 MHz, and never at the specified clocks. The lost sample
+is dropped. The samples already stored in the FIFO are kept and taken in order, and capture goes on with the next
+sample that finds room. Capture therefore sees the sample stream without the lost samples and applies the rules
+of section Sample input to it. One lost sample has these effects:
+
+* When every interval starts with ``adc_sync``, the interval that lost the sample is abandoned at the next
+  ``adc_sync`` and leaves no words. Every later interval of the frame is numbered one lower and decoded with the
+  hop offset of the interval before it, so its words carry wrong logical codes, are decided with the owners and
+  modulations of the wrong mini-slots, and update the wrong modems. The frame-end update of that frame is
+  skipped, and the next frame starts with an accumulator clear. Capture is aligned again from the next frame
+  start, so with 256-interval frames the damage lasts up to 6.4 ms.
+* A loss in the first interval of a frame, including the loss of the sample with ``adc_sync`` and ``adc_frame``,
+  also loses the frame start. The rest of that frame is numbered on from the frame before, with its maps and hop
+  sequence, and its frame-end update is skipped. A pending commit (STATUS[0] at 1) waits for the next frame
+  start, so the maps and hop seed written for the damaged frame apply to the frame after it, and next-bank writes
+  in the meantime are refused with the access error.
+* Without ``adc_sync`` on the following intervals, every later sample moves one position per lost sample, and
+  the decisions are wrong until a sample with ``adc_sync`` realigns the count. Frame-end updates in that time use
+  wrong sums.
+
+The flag follows these rules:
+
+* Every lost sample sets STATUS[6], and it stays set until the host clears it or a reset clears it.
+* A write to STATUS with bit 6 at 1 clears it. A write with bit 6 at 0 leaves it as it is. Bit 3 clears the
+  access error independently, so one write can clear either flag or both.
+* A clear acts on one ``adc_clk`` edge, the clearing edge, which comes after the write has crossed to
+  ``adc_clk``. It clears every loss before that edge, including losses after the write that no read has
+  reported, and a sample lost on the clearing edge or after it sets the flag again.
+* The clear does not keep the rule that a write takes effect within eight core cycles (section SPI frames).
+  STATUS[6] reads 0 only once the clear has crossed to ``adc_clk`` and back.
+* ``rst_n``, the datapath reset (CONTROL[0]) and the capture reset (CONTROL[1]) each clear STATUS[6] and any clear
+  under way or pending. While one of them is held no sample is lost and a write of 1 to STATUS[6] is ignored. A
+  datapath or capture reset pulse therefore erases the record of losses.
+
+*scdma_demod specification*, section Release 1.1 capture overflow flag, gives in edges and nanoseconds the delay
+from a lost sample to STATUS[6] at 1, from a write of 1 to its clearing edge and to STATUS[6] at 0, the window in
+which a clear erases later losses, with and without a pending clear, and the length of a clear. With both clocks
+running, a STATUS read in the frame after a write of 1 finds the clear complete.
+
+The host reacts to STATUS[6] as follows.
+
+.. list-table:: Host reaction to STATUS[6]
+   :header-rows: 1
+   :widths: 6 94
+
+   * - step
+     - action
+   * - 1
+     - Poll STATUS at least once a frame, and read it before any datapath or capture reset pulse.
+   * - 2
+     - On a read of 1, discard every output word since the last poll that read 0, up to the next frame start.
+   * - 3
+     - Write STATUS = 0x40 right after that read. The clear also erases losses between that read and its
+       clearing edge, and these fall among the discarded words unless a frame start comes between them.
+   * - 4
+     - A capture reset pulse, applied after the last word of any interval in decode, makes capture discard
+       samples until ``adc_sync`` with ``adc_frame``, so it realigns at the next frame start whatever the tuner
+       marks. It is needed when the tuner does not send ``adc_sync`` with every frame start. The pulse also
+       clears STATUS[6]. Without ``adc_sync`` on every interval, treat the coefficients written by the frame-end
+       updates since the last read of 0 as suspect.
+   * - 5
+     - If STATUS[0] is still 1 after a frame start that should have swapped the banks, that frame start was lost.
+       Discard the words of the following frame as well, which is decoded with the maps and hop seed committed
+       for the lost one.
+   * - 6
+     - Poll STATUS again. A 1 means that samples are still being lost, and the core clock must be checked.
+
+
 Host procedures
 ===============
 
@@ -389,9 +466,11 @@ The host uses these procedures, with a STATUS poll until busy is clear after eac
    * - map read of address a, current bank b
      - ACCESS_ADDRESS = b * 512 + a, ACCESS_CONTROL = 0, poll STATUS until ready, read ACCESS_DATA0
    * - datapath reset pulse
-     - CONTROL = 1, CONTROL = 0
+     - CONTROL = 1, CONTROL = 0. From release 1.1 it also clears STATUS[6], so STATUS is read first.
    * - capture reset pulse
-     - CONTROL = 2, CONTROL = 0
+     - CONTROL = 2, CONTROL = 0. From release 1.1 it also clears STATUS[6], so STATUS is read first.
+   * - capture overflow clear (release 1.1)
+     - STATUS = 0x40
 
 Host operations that belong to interval i are issued during the capture of interval i, after the decode of
 interval i - 1 has started, and they complete before the last sample of interval i. Writes of the next bank, commits
@@ -446,6 +525,30 @@ Where requests meet
      - The swap takes the value held at the frame start.
    * - adc_sync before sample 2,047 of an interval
      - The partial interval is abandoned and a new one starts.
+   * - A lost sample and a write of 1 to STATUS[6] (release 1.1)
+     - They meet on the clearing edge. A sample lost before it, even after the write, is cleared with the flag
+       and reported by no read. A sample lost on the clearing edge or later leaves STATUS[6] at 1, so the set
+       wins. The same holds on the clearing edge of a pending clear.
+   * - STATUS read while a lost sample sets STATUS[6]
+     - Order is free. The read returns 0 or 1, and a read that returns 0 is followed by reads of 1 until a clear
+       or a reset, so no loss is missed.
+   * - A write of 1 to STATUS[6] while a clear is under way
+     - The write is kept as one pending clear, which starts once the clear under way has ended. Further writes of
+       1 in that time add nothing. Each clear covers the samples lost before its own clearing edge.
+   * - A write of 1 to STATUS[6] while ``adc_clk`` is stopped
+     - The clear waits for ``adc_clk``, and STATUS[6] keeps reading 1 until the clear completes after
+       ``adc_clk`` restarts.
+   * - ``adc_clk`` stopping during a clear
+     - Before the clearing edge the clear waits as above. After it STATUS[6] reads 0, but the handshake ends only
+       once ``adc_clk`` runs again, so a further write of 1 stays pending until then.
+   * - A write of 1 to STATUS[6] while CONTROL[0] or CONTROL[1] holds capture in reset
+     - Ignored. STATUS[6] is already 0.
+   * - A write of 1 to STATUS[6] after CONTROL[0] or CONTROL[1] is released, while ``adc_clk`` is stopped
+     - Capture's ``adc_clk`` side leaves reset only on ``adc_clk`` edges, so the clear waits for them and
+       completes after ``adc_clk`` restarts. STATUS[6] is already 0.
+   * - A reset of capture (``rst_n``, CONTROL[0] or CONTROL[1]) and a lost sample or a clear
+     - The reset wins. STATUS[6] reads 0, and a clear under way or pending is dropped at any phase of its
+       handshake. The next write of 1 starts a new clear.
 
 Resets in mid-traffic
 =====================
@@ -459,8 +562,8 @@ Resets in mid-traffic
      - first access after it
    * - rst_n
      - Everything stops. out_clk is held low, out_valid low and spi_miso low. An SPI frame in progress is lost.
-       Registers, bank select and commit return to their reset values. SRAM contents are kept, except that a map or
-       state fill cut by the reset leaves some entries old and some new.
+       Registers, bank select and commit return to their reset values, and STATUS[6] to 0. SRAM contents are kept,
+       except that a map or state fill cut by the reset leaves some entries old and some new.
      - The core leaves reset within three rising core_clk edges after rst_n rises, and capture within three
        rising adc_clk edges. A sample with adc_sync and adc_frame on the fourth rising adc_clk edge after rst_n
        rises, or later, starts the first interval. An SPI frame that begins at least 50 ns after rst_n rises,
@@ -470,14 +573,17 @@ Resets in mid-traffic
        are lost, and out_valid stays low while the reset is held. Capture is reset with it. The maps, commit,
        banks, registers and state contents are kept. The hop seed in use returns to 0. An accumulator update or
        frame-end update in flight is lost. The accumulators are cleared right after the reset is released, and a
-       host state access that is already waiting then goes first.
+       host state access that is already waiting then goes first. STATUS[6] and any clear of it are cleared.
      - The reset is released in the core at most eight core cycles after the last bit of the CONTROL write. A
        sample with adc_sync and adc_frame on the fourth rising adc_clk edge after that release, or later, starts
        the first interval. Host map and state accesses are granted during and right after the reset. Word 1
-       read while the reset is held, or before the clear after it is done, is undefined.
+       read while the reset is held, or before the clear after it is done, is undefined. A write of 1 to
+       STATUS[6] right after the release is taken, and with ``adc_clk`` stopped it completes once ``adc_clk``
+       runs.
    * - capture (CONTROL[1])
      - The partial interval is abandoned and nothing of it is decoded. An interval already handed over is still
-       decoded, provided that the reset is issued after the last word of any interval in decode.
+       decoded, provided that the reset is issued after the last word of any interval in decode. STATUS[6] and
+       any clear of it are cleared.
      - As for the datapath reset.
    * - SPI (spi_cs_n high)
      - The frame in progress has no effect.

@@ -9,7 +9,8 @@ tracks each decision for the modem that owns its code, and sends one 16-bit word
 east edge. The chip is one flat block of about 32,000 cells and 14 SRAM macros inside a ring of 70 pads. It has
 full scan in four staggered shift groups and memory BIST, and it keeps the board pinout of the part it replaces.
 
-The ports and registers seen by the board and the host are specified in *scdma_demod interface*.
+The ports and registers seen by the board and the host are specified in *scdma_demod interface*. Release 1.1 adds
+a capture overflow flag, STATUS[6], as given in section Release 1.1 capture overflow flag.
 
 
 Data flow and rates
@@ -106,6 +107,9 @@ chip's phase-1 sample has left the FIFO. The word is ``{ontime_i[9:0], ontime_q[
 diff_q[10:0]}`` (bits 41 to 0) at address ``{half, chip}`` in natural chip order, and the six upper bits of the
 macro are unused. The half toggles with every interval handed over and starts at 0 after a reset. After the write
 of chip 127 of channel 7, capture hands the interval over with its half, its number and its frame-start flag.
+
+From release 1.1 the write side also compares the pointers and drops a sample that finds the FIFO full (section
+Release 1.1 capture overflow flag).
 
 
 Codes and despreading
@@ -467,8 +471,10 @@ Clocks
 ``adc_clk`` and ``spi_sclk`` are asynchronous to ``core_clk``. Every flop clock passes exactly one group clock
 gate, which in functional modes passes the unit's clock (or the pipe advance enable for the despread pipes). The
 SRAM clocks pass a separate gate that is off while shift is active, so no macro is clocked during shift. The
-divide-by-two register and the shift phase counter run on the raw ``core_clk`` and are the only flops that are
-not scanned.
+divide-by-two register and the shift phase counter run on the raw ``core_clk`` and are not scanned. From release
+1.1 the spare flops are not scanned either. They are plain ``sg13g2_dfrbp_1`` cells with clock, data and reset tied
+low, stand in no chain and serve no function until a later change connects them (section Spare cells). No other
+flop is left out of the chains.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -768,3 +774,320 @@ macro clocked, run the memory BIST with an injected stuck-at cell, check that th
 reset in four-state simulation, and measure the shift group shares, chain lengths, hold-buffer area,
 utilization, clock tree and the static IR drop of both workloads. Everything else is judged by the sign-off
 command.
+
+
+Release 1.1 capture overflow flag
+=================================
+
+Release 1.1 changes one function of release 1.0. The capture FIFO of release 1.0 has no full flag, because the
+reader on ``core_clk`` drains it faster than the writer on ``adc_clk`` fills it. If ``core_clk`` stops or runs
+slower than ``adc_clk``, the writer overwrites entries that the reader has not yet taken, and the host cannot see
+that samples were lost. Release 1.1 drops a sample that finds the FIFO full, keeps the stored entries, and sets a
+sticky flag that the host reads as STATUS[6] and clears by writing 1 to it. Everything else is as in release 1.0.
+The change is made as a functional ECO on release 1.0's routed database, with spare cells for later changes.
+
+Full compare and dropped samples
+--------------------------------
+
+The Gray read pointer ``read_gray`` (``core_clk``, core-side capture reset) reaches ``adc_clk`` through a 4-bit
+``sync_2ff``, ``u_read_sync``, which is reset by the adc-side capture reset. The write side sees the FIFO full
+when ``write_gray`` equals the synchronized read pointer with its two upper bits inverted, that is, when the
+write pointer is eight entries ahead of it. The read pointer arrives at least two ``adc_clk`` edges late, so the
+writer can see the FIFO fuller than it is, never emptier.
+
+A sample that arrives while the writer is enabled and the write side sees the FIFO full is dropped. The writer
+is enabled once both capture sides have left reset and the core side's ready flag has passed ``u_ready_sync``.
+A dropped sample is not written, the write pointer holds, and the eight stored entries are kept and read in
+order. The core therefore receives the sample stream with the dropped samples removed, and capture applies the
+rules of section Samples and chips to that stream. One lost sample is enough for these effects:
+
+* With ``adc_sync`` on every interval, the interval that lost a sample is one sample short when the next
+  ``adc_sync`` arrives, so it is abandoned. It is not handed over, produces no words and uses up no number.
+  Every later interval of the frame is numbered one lower than the tuner's. The hop offset steps once for each
+  decoded interval, so each of them is decoded with the offset of the interval before it, and its logical codes,
+  and with them the owners, modulations and tracking updates that the maps give, are wrong. No interval of the
+  frame carries FRAME_LENGTH - 1, so the frame-end update is skipped and the frame stays open, and the next frame
+  starts with an accumulator clear (about 290 cycles) that drops the frame's accumulators. Capture is aligned
+  again from the next frame start. With 256-interval frames the damage lasts up to 6.4 ms.
+* A loss in the first interval of a frame also loses the frame start. Either that interval is abandoned, or,
+  when the lost sample is the one with ``adc_sync`` and ``adc_frame``, the next sample starts an interval without
+  them, which is abandoned at the next ``adc_sync``. The rest of the frame is numbered on from the frame before,
+  with that frame's maps and hop sequence, and its frame-end update is skipped. A pending commit waits for the
+  next frame start, so the maps and hop seed written for the damaged frame take effect one frame late.
+* When the tuner sends no ``adc_sync`` after the first interval, every later sample moves one position per lost
+  sample. The intervals are then decoded from the shifted stream, and their decisions are wrong until a sample
+  with ``adc_sync`` abandons the partial interval and realigns the count.
+
+STATUS[6] is the host's only sign of these effects. *scdma_demod interface*, section Capture overflow, gives the
+words that the host discards after a loss.
+
+No sample is dropped at the specified clocks. An entry written on an ``adc_clk`` edge is read by the fifth
+``core_clk`` edge after it at the latest, and the write side sees the read by the third ``adc_clk`` edge after
+that (74.2 ns in all, counted as in section Latencies). That is by the sixth ``adc_clk`` edge after the write, so
+the writer never sees more than six of the eight entries in use. The FIFO can fill only while ``core_clk`` is
+stopped or runs below about 85 MHz.
+
+Flag and clear
+--------------
+
+The flag ``overflow`` is a flop on ``adc_clk`` under the adc-side capture reset. It is set on every ``adc_clk``
+edge that drops a sample and stays set until a clear or a reset. Because it is a level, a ``core_clk`` that is
+stopped or slow while samples are lost still sees it once it runs, whatever the number of samples lost.
+``overflow`` and the clear acknowledge ``clear_seen`` reach ``core_clk`` through a 2-bit ``sync_2ff``,
+``u_overflow_sync``, which is reset by the core-side capture reset. STATUS[6] is its output ``overflow_core``, and
+a STATUS read copies that one flop into the read holding register, so a read returns 0 or 1.
+
+A clear is a four-phase handshake between the two sides:
+
+#. A STATUS write with bit 6 at 1 gives a one-cycle pulse ``overflow_clear`` from ``spi_slave`` in the cycle of
+   its write event. The other bits keep their own meaning, so bit 3 still clears the access error.
+#. ``clear_request`` (``core_clk``) rises on the edge that takes the write if no handshake is under way, which
+   means that ``clear_request`` and the acknowledge ``clear_ack`` (``clear_seen`` after ``u_overflow_sync``) are
+   both low. Otherwise the write sets ``clear_pending``.
+#. ``clear_request`` reaches ``adc_clk`` through ``u_clear_sync`` (1 bit, two flops) as ``clear_adc``. The first
+   ``adc_clk`` edge on which ``clear_adc`` is high and ``clear_seen`` is still low is the clearing edge. It clears
+   ``overflow``, unless a sample is dropped on that same edge, in which case the flag stays set. ``clear_seen``
+   takes ``clear_adc`` on every edge, so it rises on the clearing edge.
+#. ``clear_request`` falls on the ``core_clk`` edge after the one on which ``clear_ack`` rises.
+#. ``clear_adc``, ``clear_seen`` and ``clear_ack`` fall in turn, and the handshake ends when ``clear_ack`` is low.
+   A pending clear then raises ``clear_request`` on the next edge and ``clear_pending`` is cleared.
+
+A clear therefore covers every sample dropped before its clearing edge, and a sample dropped on the clearing edge
+or later sets the flag again. Any number of writes of 1 during one handshake make one pending clear. A write of
+1 starts a clear whatever the flag reads.
+
+A clear also erases the samples dropped after the host's write but before the clearing edge, and no read reports
+them. That window runs from the write's 24th rising ``spi_sclk`` edge to its clearing edge. For a write that
+finds a handshake under way it runs to the clearing edge of the pending clear, which starts only after the
+handshake under way has ended. Section Latencies gives both windows.
+
+Resets of the flag
+------------------
+
+``u_read_sync``, ``u_clear_sync``, ``overflow`` and ``clear_seen`` are under the adc-side capture reset, and
+``u_overflow_sync``, ``clear_request`` and ``clear_pending`` under the core-side capture reset. ``rst_n``, the
+datapath reset (CONTROL[0]) and the capture reset (CONTROL[1]) each assert both domains at once (section Resets),
+so the flag, its synchronizers and the handshake clear together with the FIFO, and a pending clear is dropped.
+STATUS[6] reads 0 at once when ``rst_n`` falls, and from the ``core_clk`` edge that takes the CONTROL write. While
+either side is held the writer is disabled, so no sample is dropped and the flag stays 0. A write of 1 to STATUS[6]
+while the core side is in reset is ignored. A write of 1 after the core side has left reset but before the adc side
+has done so waits for the adc side and then completes. With ``adc_clk`` stopped the adc side stays in reset after a
+reset bit is released and the flag reads 0, so a write of 1 in the first core cycle after the release keeps
+``clear_request`` high until ``adc_clk`` runs, and completes on the fifth ``adc_clk`` edge after the restart. A
+reset during a handshake, with ``clear_request`` and ``clear_seen`` both high, clears both, and the next write of 1
+starts a new handshake.
+
+Latencies
+---------
+
+Edges are counted at the flops, from the edge that launches a change. The crossing constraint allows 7.512 ns
+from the launching edge to the first synchronizer stage, ignoring clock latency. Into ``core_clk`` that is a
+whole period, so the first stage can take the change on the second ``core_clk`` edge, or on the third when it
+samples in its setup window, and a synchronizer on ``core_clk`` passes a change on the second to fourth edge
+after the launch. Into ``adc_clk`` the second edge comes at least 4.7 ns after the change arrives, so a
+synchronizer on ``adc_clk`` passes it on the second or third edge. Times are at the specified clocks
+(``core_clk`` 7.512 ns, ``adc_clk`` 12.207 ns), where the kth edge after an event comes more than k - 1 and at
+most k periods after it.
+
+.. list-table:: Latencies of the overflow flag
+   :header-rows: 1
+   :widths: 28 26 30 16
+
+   * - from
+     - to
+     - edges
+     - time
+   * - ``adc_clk`` edge that drops a sample
+     - STATUS[6] at 1
+     - second to fourth ``core_clk`` edge
+     - 7.5 to 30.0 ns
+   * - restart of a stopped ``core_clk``, for a sample dropped at least 7.512 ns before
+     - STATUS[6] at 1
+     - second ``core_clk`` edge
+     - 7.5 to 15.0 ns
+   * - 24th rising ``spi_sclk`` edge of a STATUS write
+     - ``core_clk`` edge that takes the write
+     - third to fifth ``core_clk`` edge
+     - 15.0 to 37.6 ns
+   * - ``core_clk`` edge that takes a write of 1
+     - clearing edge
+     - third or fourth ``adc_clk`` edge
+     - 24.4 to 48.8 ns
+   * - clearing edge
+     - STATUS[6] at 0, with no later loss
+     - second to fourth ``core_clk`` edge
+     - 7.5 to 30.0 ns
+   * - 24th rising ``spi_sclk`` edge of a write of 1
+     - STATUS[6] at 0, with no later loss
+     - five to nine ``core_clk`` and three or four ``adc_clk`` edges (the three rows above)
+     - 46.9 to 116.4 ns
+   * - 24th rising ``spi_sclk`` edge of a write of 1
+     - clearing edge, the end of the window in which later losses are erased
+     - three to five ``core_clk`` edges, then three or four ``adc_clk`` edges
+     - 39.4 to 86.4 ns
+   * - ``core_clk`` edge that takes a write of 1
+     - start of a pending clear
+     - six to ten ``core_clk`` and six to eight ``adc_clk`` edges
+     - 78.9 to 172.8 ns
+   * - 24th rising ``spi_sclk`` edge of a write of 1 that finds a handshake under way
+     - clearing edge of the pending clear, the end of its window
+     - at most 14 ``core_clk`` and 12 ``adc_clk`` edges
+     - at most 251.7 ns
+   * - restart of a stopped ``adc_clk``, for a clear requested at least 7.512 ns before
+     - clearing edge
+     - third ``adc_clk`` edge, or fifth when the adc side is still in reset
+     - 24.4 to 36.6 ns, or 48.8 to 61.0 ns
+
+A register write takes effect at most eight core cycles (60.1 ns) after its 24th rising ``spi_sclk`` edge
+(*scdma_demod interface*, section SPI frames). The clear of STATUS[6] is the exception. Its write is taken within
+that time, but the clear crosses to ``adc_clk`` and back, so STATUS[6] can read 1 for up to 116.4 ns after that
+edge. Losses happen only while ``core_clk`` is stopped or slow, and the windows in which a clear erases them then
+grow with the clock periods, as the edge counts give.
+
+The next frame's read is copied at least 600 ns after the 24th edge of a write (200 ns with ``spi_cs_n`` high,
+50 ns to the first ``spi_sclk`` edge and seven periods). With both clocks running, a STATUS read in the frame
+after a write of 1 therefore finds the clear complete, and a second write of 1 can find a handshake under way
+only while one of the clocks is stopped or far slower than specified. While ``adc_clk`` is stopped a clear waits
+for it, and STATUS[6] keeps reading 1.
+
+New flops
+---------
+
+.. list-table:: Flops added in release 1.1
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - flops
+     - count
+     - clock
+     - reset
+   * - ``u_read_sync``
+     - 8
+     - ``adc_clk`` (``adc_gclk``)
+     - adc-side capture
+   * - ``u_clear_sync``
+     - 2
+     - ``adc_clk`` (``adc_gclk``)
+     - adc-side capture
+   * - ``overflow``, ``clear_seen``
+     - 2
+     - ``adc_clk`` (``adc_gclk``)
+     - adc-side capture
+   * - ``u_overflow_sync``
+     - 4
+     - ``core_clk`` (``core_gclk[0]``)
+     - core-side capture
+   * - ``clear_request``, ``clear_pending``
+     - 2
+     - ``core_clk`` (``core_gclk[0]``)
+     - core-side capture
+
+All 18 are scan flops of shift group 0, the west strip, which also holds the rest of capture. Each stands on a
+clock leaf with room under a group 0 gate, or gets a clock buffer of its own, and the ``adc_clk`` flops stay
+west of the first group boundary, so none of them shifts with another group. They are stitched into group 0
+chains where they are placed. This brings the scan flops from 11,267 (final-3) to 11,285 and group 0 from 2,816
+to 2,834 flops (25.1%, a plan figure). Chains stay within 5% of each other and groups at or under 30%.
+
+The RTL changes are in ``adc_capture`` (full compare, flag and handshake), ``spi_slave`` (STATUS[6] and the clear
+pulse) and ``scdma_core`` (wiring).
+
+Implementation of the ECO
+-------------------------
+
+The frozen design stays as released. ``rtl/`` and the flow scripts are those of release 1.0, and make rebuilds
+release 1.0's database from them. The RTL change is ``eco/rtl.patch`` and the testbench change ``eco/tb.patch``.
+Make applies both to a copy of ``rtl/`` and ``tb/`` in ``build/eco/source``, and that copy is the design of
+release 1.1 (``eco/design.json``).
+
+Release 1.1 has its own sign-off configuration, ``signoff/scdma_demod_eco.toml``. It includes the same limits
+and common settings as release 1.0, lists the crossings of ``u_read_sync``, ``u_clear_sync`` and
+``u_overflow_sync``, has a [frozen] table whose start is release 1.0's final database, and has its own goals on
+the cells moved and removed. Release 1.0's configuration is signed off beside it.
+
+.. list-table:: ECO stage
+   :header-rows: 1
+   :widths: 6 94
+
+   * - step
+     - action
+   * - 1
+     - Synthesize the patched RTL with release 1.0's synthesis settings.
+   * - 2
+     - Copy the fan-in cones of the changed and new registers from that netlist into release 1.0's routed
+       database, matched by register name, and sweep the gates left dead. The changed registers are
+       ``write_pointer``, ``write_gray`` and the eight FIFO entries, whose write enable now includes the full
+       compare, and bit 6 of the SPI read holding register.
+   * - 3
+     - Make the 18 new registers scan flops on group 0 clock leaves and stitch them into group 0 chains.
+   * - 4
+     - Place the spare cells in free rows (filler space), without moving a cell of release 1.0.
+   * - 5
+     - Legalize only new and resized cells, then route incrementally and repair antennas.
+   * - 6
+     - Repair slew, capacitance, setup and hold in func, bist, shift and capture. Where a resize would move a
+       cell of release 1.0, a new buffer is placed instead.
+   * - 7
+     - Fill, add the seal ring and write the GDS.
+   * - 8
+     - Extract afresh and time every mode at every corner.
+
+Spare cells
+-----------
+
+Release 1.0 has no spare cells, so any change to it needs new base layers. The spare cells of release 1.1 let a
+later change be made in the metal layers alone. Each cluster holds one each of ``sg13g2_nand2_1``,
+``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1`` and
+the plain flop ``sg13g2_dfrbp_1``. The cluster's 17 inputs are tied low by three ``sg13g2_tielo`` cells of its own,
+because the kit's Liberty limits every output to a fanout of eight. The spare flop is therefore held in reset with
+its clock low, and it is in no chain and no clock tree. Spare cells and their tie cells are held from repair
+(``dont_touch``), so no repair uses or removes them.
+
+The ECO stage puts a cluster on each point of a 250 um square grid centred on the core, except the points within
+40 um of a macro, and places it in free rows (filler space), so no cell of release 1.0 moves. The plan sets the
+count at 0.5 to 1% of the logic cells. Release 1.0 has 34,461 logic cells (final-3, counting flops and leaving
+out buffers, delay cells, tie cells, antenna diodes and fill), so the range is 172 to 345 spare cells, or 22 to
+43 clusters. The figures below were measured on a development run of the ECO stage, and the run of record may
+change them slightly.
+
+.. list-table:: Spare cells
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - figure
+     - development run of the ECO stage
+     - run of record
+   * - clusters
+     - 28
+     - not yet run
+   * - spare cells
+     - 224 (0.65% of the logic cells)
+     - not yet run
+   * - tie cells
+     - 84
+     - not yet run
+   * - cells with their tie cells
+     - 308
+     - not yet run
+   * - area, tie cells included
+     - 4,064.3 um2 (0.11 points of core utilization)
+     - not yet run
+
+Verification of release 1.1
+---------------------------
+
+The reference model takes the release as a parameter, and release 1.0 is the default. For release 1.1 it accepts
+lost samples in its stream. A lost sample is not taken by capture and sets STATUS[6], a STATUS write with bit 6 at 1
+clears it, and each reset clears it. A loss and a clear are ordered by the stream, and a loss on the clearing edge
+comes after the clear. The model's tests cover a lost sample with ``adc_sync`` on every interval and without it,
+the hop offsets, skipped frame-end update and accumulator clear that follow it in a frame, a loss in the first
+interval of a frame (its first sample or a later one) with a commit pending, the clear, a loss after a clear,
+each reset and a loss while capture is held, and they pass. The test inputs of release 1.0 regenerate unchanged.
+
+The patched testbench must add runs for one lost sample, ``core_clk`` stopped across an odd and an even number of
+lost samples, the flag read over SPI, the clear by a write of 1, a loss on the clearing edge, each reset alone after
+an overflow, and a full frame at the specified clocks without a false set. It must also cover a lost sample with
+``adc_sync`` on every interval and the loss of a frame's first sample, checked word by word against the model, a
+loss between a write of 1 and its clearing edge, a reset while ``clear_request`` and ``clear_seen`` are both high,
+a write of 1 in the first core cycle after CONTROL[1] is released with ``adc_clk`` stopped, ``adc_clk`` stopping in
+mid-handshake, a read that lands on the set, and a loss on the clearing edge of a pending clear. *scdma_demod
+design review* lists which run covers each finding of the release 1.1 plan reviews.

@@ -14,6 +14,9 @@ LATENCY_BOUND_NS = 20000.0
 ID_VALUE = 0x5CD0
 FRAME_LENGTH_RESET = 8
 
+RELEASE_1_0 = (1, 0)
+RELEASE_1_1 = (1, 1)
+
 REG_ID = 0x00
 REG_CONTROL = 0x01
 REG_STATUS = 0x02
@@ -28,6 +31,9 @@ REG_MAP_WRITE = 0x0C
 TARGET_MAP = 0
 ACCESS_WRITE = 0x4
 ACCESS_FILL = 0x8
+
+STATUS_ERROR = 0x08
+STATUS_OVERFLOW = 0x40
 
 MOD_NONE = 0
 MOD_QPSK = 1
@@ -180,7 +186,8 @@ class Result:
 
 class Demodulator:
 
-    def __init__(self):
+    def __init__(self, release=RELEASE_1_0):
+        self.overflow_flag = tuple(release) >= RELEASE_1_1
         self.maps = [[None] * MAP_ENTRIES for _ in range(2)]
         self.state = ([None] * MODEMS, [None] * MODEMS)
         self.result = Result()
@@ -217,6 +224,7 @@ class Demodulator:
         self.number = 0
         self.next_number = 0
         self.frame_start = False
+        self.overflow = False
 
     def held(self):
         return self.control != 0
@@ -228,6 +236,9 @@ class Demodulator:
             if kind == "samples":
                 for sample in payload:
                     self.sample(*sample)
+            elif kind == "lost":
+                for sample in payload:
+                    self.lost(*sample)
             elif kind == "host":
                 self.host(payload)
             else:
@@ -264,6 +275,17 @@ class Demodulator:
             self.next_number = (self.number + 1) & 0xFF
             self.decode()
             self.serial += 1
+
+    # a sample that meets a full FIFO never reaches capture, and a loss on the clearing edge stands after the
+    # clear in the stream, because set wins there
+    def lost(self, i, q, sync, frame):
+        if not (-512 <= i < 512 and -512 <= q < 512 and sync in (0, 1) and frame in (0, 1)):
+            raise ValueError(f"bad sample {(i, q, sync, frame)}")
+        if not self.overflow_flag:
+            raise ValueError("release 1.0 has no full flag, so a lost sample has no defined outcome")
+        if self.held():
+            return
+        self.overflow = True
 
     def start_interval(self, frame):
         self.locked = True
@@ -398,7 +420,8 @@ class Demodulator:
         if address == REG_CONTROL:
             return self.control
         if address == REG_STATUS:
-            return int(self.commit_pending) | (int(self.ready) << 2) | (int(self.error) << 3)
+            status = int(self.commit_pending) | (int(self.ready) << 2) | (int(self.error) << 3)
+            return status | (STATUS_OVERFLOW if self.overflow else 0)
         if address == REG_FRAME_LENGTH:
             return self.frame_length
         if address == REG_HOP_SEED:
@@ -421,8 +444,10 @@ class Demodulator:
                 self.capture_reset()
             self.control = value & 3
         elif address == REG_STATUS:
-            if value & 0x8:
+            if value & STATUS_ERROR:
                 self.error = False
+            if value & STATUS_OVERFLOW:
+                self.overflow = False
         elif address == REG_FRAME_LENGTH:
             self.frame_length = value & 0xFF
         elif address == REG_HOP_SEED:

@@ -5,6 +5,7 @@ import pytest
 from model.scdma_model import (
     CHIP_OF_HADAMARD,
     CODE_OF_HADAMARD,
+    RELEASE_1_1,
     Demodulator,
     UninitialisedError,
     code_chips,
@@ -323,3 +324,176 @@ def test_writes_while_an_access_is_busy_are_ignored():
         ("host", ("register_read", 0x03)),
     ]
     assert Demodulator().run(stream).reads == [0x1234, 0x0008, 0x0020]
+
+
+# capture overflow flag, release 1.1
+
+def overflow_setup():
+    return [
+        ("host", ("map_fill", 0x0300)),
+        ("host", ("commit",)),
+        ("host", ("state_fill", 0, pack_word0(16384, 0, 0, 0))),
+    ]
+
+
+def status_read():
+    return ("host", ("register_read", 0x02))
+
+
+def status_write(value):
+    return ("host", ("register_write", 0x02, value))
+
+
+def test_release_1_0_has_no_overflow_flag():
+    stream = [status_write(0x0040), status_read()]
+    assert Demodulator().run(stream).reads == [0]
+    with pytest.raises(ValueError):
+        Demodulator().run([("lost", [(0, 0, 0, 0)])])
+
+
+def test_lost_sample_abandons_its_interval_at_the_next_adc_sync():
+    rng = random.Random(21)
+    first = interval_samples(random_chips(rng))
+    second = interval_samples(random_chips(rng), sync=1, frame=0)
+    third = interval_samples(random_chips(rng), sync=1, frame=0)
+    stream = overflow_setup() + [
+        ("samples", first),
+        status_read(),
+        ("samples", second[:900]),
+        ("lost", second[900:901]),
+        ("samples", second[901:]),
+        status_read(),
+        ("samples", third),
+        status_read(),
+    ]
+    result = Demodulator(RELEASE_1_1).run(stream)
+    reference = Demodulator(RELEASE_1_1).run(overflow_setup() + [("samples", first + third)])
+    assert result.reads == [0, 0x40, 0x40]
+    assert [entry["number"] for entry in result.intervals] == [0, 1]
+    assert result.words == reference.words
+
+
+def test_lost_sample_without_adc_sync_shifts_the_stream():
+    rng = random.Random(22)
+    samples = interval_samples(random_chips(rng))
+    for _ in range(2):
+        samples += interval_samples(random_chips(rng), sync=0, frame=0)
+    lost = [2048 + 37, 2048 + 1500]
+    stream = overflow_setup()
+    start = 0
+    for index in lost:
+        stream += [("samples", samples[start:index]), ("lost", samples[index:index + 1])]
+        start = index + 1
+    stream += [("samples", samples[start:]), status_read()]
+    kept = [sample for index, sample in enumerate(samples) if index not in lost]
+    result = Demodulator(RELEASE_1_1).run(stream)
+    reference = Demodulator(RELEASE_1_1).run(overflow_setup() + [("samples", kept)])
+    assert result.reads == [0x40]
+    assert len(result.intervals) == 2
+    assert result.words == reference.words
+
+
+def test_overflow_clears_only_on_a_write_of_one_to_bit_6():
+    stream = [
+        ("lost", [(0, 0, 0, 0)]),
+        ("host", ("register_write", 0x07, 0x0003)),
+        status_read(),
+        status_write(0x0008),
+        status_read(),
+        status_write(0x0000),
+        status_read(),
+        ("host", ("register_write", 0x07, 0x0003)),
+        status_write(0x0040),
+        status_read(),
+        ("lost", [(0, 0, 0, 0)]),
+        status_write(0x0048),
+        status_read(),
+    ]
+    result = Demodulator(RELEASE_1_1).run(stream)
+    assert result.reads == [0x48, 0x40, 0x40, 0x08, 0x00]
+
+
+def test_loss_after_a_clear_sets_the_flag_again():
+    stream = [
+        ("lost", [(0, 0, 0, 0)]),
+        status_write(0x0040),
+        ("lost", [(5, -5, 0, 0)]),
+        status_read(),
+    ]
+    assert Demodulator(RELEASE_1_1).run(stream).reads == [0x40]
+
+
+@pytest.mark.parametrize("reset", ["config_reset", "datapath_reset", "capture_reset"])
+def test_each_reset_clears_overflow(reset):
+    rng = random.Random(23)
+    stream = overflow_setup() + [
+        ("samples", interval_samples(random_chips(rng))[:300]),
+        ("lost", [(1, 1, 0, 0)]),
+        status_read(),
+        ("host", (reset,)),
+        status_read(),
+        ("lost", [(2, 2, 0, 0)]),
+        status_read(),
+    ]
+    reads = Demodulator(RELEASE_1_1).run(stream).reads
+    assert [value & 0x40 for value in reads] == [0x40, 0x00, 0x40]
+
+
+def test_no_loss_while_capture_is_held_in_reset():
+    stream = [
+        ("host", ("register_write", 0x01, 0x0002)),
+        ("lost", [(0, 0, 1, 1)]),
+        ("host", ("register_write", 0x01, 0x0000)),
+        status_read(),
+        ("host", ("register_write", 0x01, 0x0001)),
+        ("lost", [(0, 0, 1, 1)]),
+        ("host", ("register_write", 0x01, 0x0000)),
+        status_read(),
+    ]
+    assert Demodulator(RELEASE_1_1).run(stream).reads == [0x00, 0x00]
+
+
+def test_lost_sample_leaves_the_rest_of_the_frame_one_hop_step_behind():
+    rng = random.Random(24)
+    setup = overflow_setup() + [("host", ("frame_length", 4)), ("host", ("hop_seed", 0x15)), ("host", ("commit",))]
+    first = [interval_samples(random_chips(rng), sync=1, frame=int(k == 0)) for k in range(4)]
+    second = interval_samples(random_chips(rng))
+    coefficient = ("host", ("state_read", 0, 0))
+    accumulator = ("host", ("state_read", 1, 0))
+    stream = setup + [("samples", first[0]), ("samples", first[1][:900]), ("lost", first[1][900:901]),
+                      ("samples", first[1][901:])]
+    stream += [("samples", first[2]), ("samples", first[3]), coefficient, accumulator, ("samples", second),
+               accumulator]
+    result = Demodulator(RELEASE_1_1).run(stream)
+
+    hops = [0x15]
+    for _ in range(3):
+        hops.append(lfsr_step(hops[-1]))
+    entries = [(entry["number"], entry["hop"], entry["frame_end"]) for entry in result.intervals]
+    assert entries == [(0, hops[0], False), (1, hops[1], False), (2, hops[2], False), (0, hops[0], False)]
+
+    # no frame-end update, and the next frame starts from cleared accumulators
+    restore = ("host", ("state_write", 0, 0, pack_word0(16384, 0, 0, 0)))
+    intact = setup + [("samples", samples) for samples in first] + [restore, ("samples", second), accumulator]
+    assert result.reads[0] == pack_word0(16384, 0, 0, 0)
+    assert result.reads[1] != 0
+    assert result.reads[2] == Demodulator(RELEASE_1_1).run(intact).reads[0]
+
+
+@pytest.mark.parametrize("index", [0, 900])
+def test_lost_sample_in_a_first_interval_misses_the_frame_start(index):
+    rng = random.Random(25)
+    setup = overflow_setup() + [("host", ("frame_length", 2))]
+    frames = [[interval_samples(random_chips(rng), sync=1, frame=int(k == 0)) for k in range(2)] for _ in range(3)]
+    next_frame = [("host", ("map_fill", 0x0200)), ("host", ("hop_seed", 0x09)), ("host", ("commit",))]
+    stream = setup + [("samples", frames[0][0])] + next_frame + [("samples", frames[0][1])]
+    stream += [("samples", frames[1][0][:index]), ("lost", frames[1][0][index:index + 1]),
+               ("samples", frames[1][0][index + 1:]), ("samples", frames[1][1]), status_read()]
+    stream += [("samples", frames[2][0]), ("samples", frames[2][1]), status_read()]
+    result = Demodulator(RELEASE_1_1).run(stream)
+
+    # the commit written for frame 1 waits for frame 2
+    entries = [(entry["number"], entry["frame_start"], entry["frame_end"]) for entry in result.intervals]
+    assert entries == [(0, True, False), (1, False, True), (2, False, False), (0, True, False), (1, False, True)]
+    assert [entry["hop"] for entry in result.intervals][-2:] == [0x09, lfsr_step(0x09)]
+    assert result.reads == [0x41, 0x40]
