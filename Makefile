@@ -39,21 +39,36 @@ include flow/route.mk
 include scripts/checks.mk
 include scripts/ir.mk
 include flow/views.mk
+include eco/eco.mk
 
 early: $(PLACED_ODB)
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j $(THREADS)
 
-ci: model-test function-checks global-place early floorplan-check
+ci: model-test function-checks eco-bench global-place early floorplan-check
 
 # the whole chip from a clean checkout to GDS, then the sign-off command and the own checks on the final database;
-# each step runs even when an earlier one fails, and the target fails if any did
+# release 1.0's sign-off and own checks run beside the ECO stage, then the ECO's sign-off and own checks follow.
+# Each step runs even when an earlier one fails, and the target fails if any did.
 final_checks = scan-sim mbist-sim xcheck hold-area utilization clock-report ir-shift ir-full
+SIGNOFF_THREADS ?= 4
+
+# the two branches run side by side, so each sub-make takes the built release database as it stands
 signoff: $(FINAL_GDS)
 	status=0; \
-	signoff run $(CONFIG) --out build/signoff/$(DESIGN) -j $(THREADS) || status=1; \
-	for check in $(final_checks); do \
-	  $(MAKE) --no-print-directory $$check DB=$(FINAL_ODB) || status=1; \
-	done; \
+	mkdir -p build/signoff; \
+	rm -f build/signoff/base.status; \
+	{ signoff run $(CONFIG) --out build/signoff/$(DESIGN) -j $(SIGNOFF_THREADS) || echo failed > build/signoff/base.status; \
+	  for check in $(final_checks); do \
+	    $(MAKE) --no-print-directory -o $(FINAL_ODB) $$check DB=$(FINAL_ODB) THREADS=3 \
+	      || echo failed > build/signoff/base.status; \
+	  done; } > build/signoff/base.log 2>&1 & \
+	base=$$!; \
+	$(MAKE) --no-print-directory -o $(FINAL_ODB) -o $(FINAL_GDS) eco || status=1; \
+	wait $$base; \
+	cat build/signoff/base.log; \
+	test ! -e build/signoff/base.status || status=1; \
+	signoff run $(ECO_CONFIG) --out build/signoff/$(DESIGN)_eco -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 clean:

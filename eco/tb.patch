@@ -27,17 +27,19 @@ diff -ru a/tb/scdma_demod_tb.sv b/tb/scdma_demod_tb.sv
    bit trace = 0;
    int max_reports = 12;
  
-@@ -111,6 +122,9 @@
+@@ -111,6 +122,11 @@
    bit hold_known = 0;
    bit reset_held = 0;
    logic [15:0] held_data = '0;
 +  bit core_hold = 0;
 +  int core_ticks = 0;
 +  int adc_ticks = 0;
++  bit command_hold = 0;
++  bit command_held = 0;
  
    // interval timing
    int next_capture = 0;
-@@ -229,45 +243,51 @@
+@@ -229,45 +245,51 @@
      if (!$value$plusargs("reports=%d", max_reports)) begin
        max_reports = 12;
      end
@@ -64,18 +66,6 @@ diff -ru a/tb/scdma_demod_tb.sv b/tb/scdma_demod_tb.sv
 -      $display("BENCH FAIL");
 -      $finish;
 -    end
--
--    for (int s = 0; s < MAX_INTERVALS; s++) begin
--      expected_words[s] = 0;
--      delivered_words[s] = 0;
--      capture_time[s] = 0;
--      first_time[s] = 0;
--      last_time[s] = 0;
--    end
--    if (!level_run) begin
--      for (int index = 0; index < word_count; index++) begin
--        expected_words[int'(words[index][31:16])]++;
--      end
 +    // the capture overflow tests drive their own stimulus and read no case
 +    directed = test_name == "overflow" || test_name.substr(0, 8) == "overflow_";
 +    if (directed) begin
@@ -104,14 +94,24 @@ diff -ru a/tb/scdma_demod_tb.sv b/tb/scdma_demod_tb.sv
 +        $display("BENCH FAIL");
 +        $finish;
 +      end
-+
+ 
+-    for (int s = 0; s < MAX_INTERVALS; s++) begin
+-      expected_words[s] = 0;
+-      delivered_words[s] = 0;
+-      capture_time[s] = 0;
+-      first_time[s] = 0;
+-      last_time[s] = 0;
+-    end
+-    if (!level_run) begin
+-      for (int index = 0; index < word_count; index++) begin
+-        expected_words[int'(words[index][31:16])]++;
 +      for (int s = 0; s < MAX_INTERVALS; s++) begin
 +        expected_words[s] = 0;
 +        delivered_words[s] = 0;
 +        capture_time[s] = 0;
 +        first_time[s] = 0;
 +        last_time[s] = 0;
-+      end
+       end
 +      if (!level_run) begin
 +        for (int index = 0; index < word_count; index++) begin
 +          expected_words[int'(words[index][31:16])]++;
@@ -127,7 +127,7 @@ diff -ru a/tb/scdma_demod_tb.sv b/tb/scdma_demod_tb.sv
    end
  
    // clocks
-@@ -276,13 +296,28 @@
+@@ -276,13 +298,28 @@
      if (!$value$plusargs("period_ns=%f", core_period)) begin
        core_period = 7.512;
      end
@@ -159,7 +159,29 @@ diff -ru a/tb/scdma_demod_tb.sv b/tb/scdma_demod_tb.sv
        adc_clk = 1;
        #(ADC_PERIOD / 2.0);
        adc_clk = 0;
-@@ -571,6 +606,7 @@
+@@ -323,7 +360,8 @@
+   end
+ 
+   // spi host in mode 0, taking miso just before each rising edge
+-  // spi_sclk has no lower frequency limit, so a frame may hold it low for a number of samples after the command
++  // spi_sclk has no lower frequency limit, so a frame may hold it low after the command, for a number of samples
++  // or while command_hold is set
+   task automatic spi_frame(input logic read, input logic [6:0] address, input logic [15:0] data,
+                            input int clocks, input int pause, output logic [15:0] value);
+     logic [23:0] outgoing;
+@@ -350,6 +388,11 @@
+         resume_sample = samples_driven + pause;
+         wait (samples_driven >= resume_sample);
+       end
++      if (edge_number == 8 && command_hold) begin
++        command_held = 1;
++        wait (!command_hold);
++        command_held = 0;
++      end
+     end
+     #(SPI_TAIL);
+     spi_cs_n = 1;
+@@ -571,6 +614,7 @@
    // run control and watchdog
    initial begin
      realtime drain_start;
@@ -167,7 +189,7 @@ diff -ru a/tb/scdma_demod_tb.sv b/tb/scdma_demod_tb.sv
  
      wait (loaded);
      fork
-@@ -588,6 +624,381 @@
+@@ -588,6 +632,623 @@
        #(100.0);
      end
      #(SETTLE);
@@ -193,9 +215,11 @@ diff -ru a/tb/scdma_demod_tb.sv b/tb/scdma_demod_tb.sv
 +  localparam real DECODE_LIMIT = 25000.0;
 +  localparam int OVERFLOW_WATCHDOG_US = 1000;
 +
-+  string overflow_tests [10] = '{"overflow_single", "overflow_stop_odd", "overflow_stop_even", "overflow_status",
++  string overflow_tests [15] = '{"overflow_single", "overflow_stop_odd", "overflow_stop_even", "overflow_status",
 +                                 "overflow_clear", "overflow_set_wins", "overflow_rst_n", "overflow_capture_reset",
-+                                 "overflow_datapath_reset", "overflow_fifo_intact"};
++                                 "overflow_datapath_reset", "overflow_fifo_intact", "overflow_reset_in_clear",
++                                 "overflow_clear_after_reset", "overflow_adc_stop_in_clear", "overflow_read_on_set",
++                                 "overflow_pending_set_wins"};
 +  string overflow_test = "";
 +  int overflow_words = 0;
 +
@@ -402,26 +426,38 @@ diff -ru a/tb/scdma_demod_tb.sv b/tb/scdma_demod_tb.sv
 +  // The write of 1 reaches the core before the fifo fills, and core_clk stops on the edge where the request rises,
 +  // before the reader has seen the new samples. One adc_clk edge takes the request and loses a sample. The reader
 +  // then drains the fifo, and the next two edges still see it full, so both lose their samples, and the clear lands
-+  // on the second of them. Every later edge sees the drained fifo, so only that lost sample can keep the flag.
++  // on the second of them. Every later edge sees the drained fifo, so only that lost sample can keep the flag. With
++  // the drain before the first of those edges, the clearing edge sees the drained fifo and clears the two losses.
 +  task automatic overflow_set_wins();
-+    adc_stop();
-+    #(DRAIN);
-+    core_stop();
-+    spi_write(STATUS, OVERFLOW);
-+    core_pulses(2);
-+    adc_pulses(FIFO_DEPTH);
-+    core_pulses(1);
-+    adc_pulses(1);
-+    core_start();
-+    #(DRAIN);
-+    adc_pulses(2);
-+    adc_start();
-+    #(DRAIN);
-+    expect_status(OVERFLOW, "sample lost on the clearing edge");
-+    #(QUIET);
-+    expect_status(OVERFLOW, "later");
-+    spi_write(STATUS, OVERFLOW);
-+    expect_status(16'h0000, "clear after the collision");
++    string step;
++    for (int collide = 0; collide < 2; collide++) begin
++      step = collide ? "sample lost on the clearing edge" : "samples lost before the clearing edge";
++      adc_stop();
++      #(DRAIN);
++      core_stop();
++      spi_write(STATUS, OVERFLOW);
++      core_pulses(2);
++      adc_pulses(FIFO_DEPTH);
++      core_pulses(1);
++      if (!collide) begin
++        core_start();
++        #(DRAIN);
++        core_stop();
++      end
++      adc_pulses(1);
++      core_start();
++      #(DRAIN);
++      adc_pulses(2);
++      adc_start();
++      #(DRAIN);
++      expect_status(collide ? OVERFLOW : 16'h0000, step);
++      #(QUIET);
++      expect_status(collide ? OVERFLOW : 16'h0000, {step, ", later"});
++      if (collide) begin
++        spi_write(STATUS, OVERFLOW);
++        expect_status(16'h0000, "clear after the collision");
++      end
++    end
 +  endtask
 +
 +  task automatic overflow_rst_n();
@@ -508,6 +544,229 @@ diff -ru a/tb/scdma_demod_tb.sv b/tb/scdma_demod_tb.sv
 +    expect_status(OVERFLOW, "after the interval");
 +  endtask
 +
++  // A clear is under way with one more pending, its request and acknowledge both high, and a sample is lost
++  // after its clearing edge when the reset comes. adc_clk stays stopped until STATUS has been read, so the write
++  // side must clear without its clock. A request of 0 selects rst_n.
++  task automatic reset_in_clear(input logic [15:0] request, input string name);
++    lose_samples(1);
++    expect_status(OVERFLOW, {"before the ", name});
++    adc_stop();
++    #(DRAIN);
++    core_stop();
++    spi_write(STATUS, OVERFLOW);
++    core_pulses(3);
++    spi_write(STATUS, OVERFLOW);
++    core_pulses(3);
++    if (request != 16'h0000) begin
++      spi_write(CONTROL, request);
++      core_pulses(2);
++    end
++
++    // clearing edge on the third, loss on the ninth
++    adc_pulses(FIFO_DEPTH + 1);
++    if (request != 16'h0000) begin
++      core_pulses(1);
++      core_start();
++      spi_write(CONTROL, 16'h0000);
++    end else begin
++      rst_n = 0;
++      #(RESET_LOW);
++      core_start();
++      core_align();
++      rst_n = 1;
++      #(SETTLE);
++    end
++
++    expect_status(16'h0000, {"after the ", name, ", adc_clk stopped"});
++    adc_start();
++    #(DRAIN);
++    expect_status(16'h0000, {"after the ", name});
++    #(QUIET);
++    expect_status(16'h0000, {"after the ", name, ", later"});
++    lose_samples(1);
++    #(QUIET);
++    expect_status(OVERFLOW, {"loss after the ", name});
++    spi_write(STATUS, OVERFLOW);
++    expect_status(16'h0000, {"clear after the ", name});
++  endtask
++
++  task automatic overflow_reset_in_clear();
++    reset_in_clear(16'h0000, "rst_n pulse");
++    reset_in_clear(16'h0002, "capture reset");
++    reset_in_clear(16'h0001, "datapath reset");
++  endtask
++
++  // The core side leaves reset on the core_clk edge that takes the CONTROL write, and the write of 1 acts on the
++  // third edge after it, while the adc_clk side stays in reset until adc_clk runs.
++  task automatic clear_after_reset(input logic [15:0] request, input string name);
++    lose_samples(1);
++    expect_status(OVERFLOW, {"before the ", name});
++    adc_stop();
++    spi_write(CONTROL, request);
++    expect_status(16'h0000, {name, " held, adc_clk stopped"});
++    spi_write(STATUS, OVERFLOW);
++    expect_status(16'h0000, {"write of 1 while the ", name, " is held"});
++    core_stop();
++    spi_write(CONTROL, 16'h0000);
++    core_pulses(3);
++    spi_write(STATUS, OVERFLOW);
++    core_start();
++    expect_status(16'h0000, {"write of 1 after the ", name, ", adc_clk stopped"});
++    adc_start();
++    #(DRAIN);
++    expect_status(16'h0000, {"write of 1 after the ", name});
++    #(QUIET);
++    expect_status(16'h0000, {"write of 1 after the ", name, ", later"});
++    lose_samples(1);
++    expect_status(OVERFLOW, {"loss after the ", name});
++    spi_write(STATUS, OVERFLOW);
++    expect_status(16'h0000, {"clear after the ", name});
++  endtask
++
++  task automatic overflow_clear_after_reset();
++    clear_after_reset(16'h0002, "capture reset");
++    clear_after_reset(16'h0001, "datapath reset");
++  endtask
++
++  // adc_clk stops once the request has crossed, first before the clearing edge and then after it, while core_clk
++  // runs on. A write of 1 in the second stop waits as a pending clear. adc_clk then restarts into a fifo that it
++  // left full, and the two samples lost there fall before the pending clear's clearing edge.
++  task automatic overflow_adc_stop_in_clear();
++    lose_samples(1);
++    adc_stop();
++    #(DRAIN);
++    core_stop();
++    spi_write(STATUS, OVERFLOW);
++    core_pulses(3);
++    adc_pulses(2);
++    core_start();
++    expect_status(OVERFLOW, "adc_clk stopped before the clearing edge");
++    adc_start();
++    #(DRAIN);
++    expect_status(16'h0000, "adc_clk restarted before the clearing edge");
++    #(QUIET);
++    expect_status(16'h0000, "adc_clk restarted before the clearing edge, later");
++
++    lose_samples(1);
++    adc_stop();
++    #(DRAIN);
++    core_stop();
++    spi_write(STATUS, OVERFLOW);
++    core_pulses(3);
++    adc_pulses(FIFO_DEPTH);
++    core_start();
++    expect_status(16'h0000, "adc_clk stopped after the clearing edge");
++    spi_write(STATUS, OVERFLOW);
++    expect_status(16'h0000, "write of 1 with adc_clk stopped after the clearing edge");
++    adc_start();
++    #(DRAIN);
++    expect_status(16'h0000, "adc_clk restarted after the clearing edge");
++    #(QUIET);
++    expect_status(16'h0000, "adc_clk restarted after the clearing edge, later");
++
++    lose_samples(1);
++    expect_status(OVERFLOW, "loss after both stops");
++    spi_write(STATUS, OVERFLOW);
++    expect_status(16'h0000, "clear after both stops");
++  endtask
++
++  // The read command is held after its eighth clock while core_clk is stepped, so that the read takes STATUS one
++  // core cycle after the flag leaves the synchronizer, on that edge, or one cycle before it. The fifo was left full
++  // and then drained, so the write side loses the first sample after adc_clk restarts and one more after the read.
++  task automatic overflow_read_on_set();
++    logic [15:0] value;
++    string step;
++    for (int lead = 0; lead < 3; lead++) begin
++      step = $sformatf("read command %0d core edges before the loss", lead);
++      fill_fifo(FIFO_DEPTH);
++      core_start();
++      #(DRAIN);
++      core_stop();
++      command_hold = 1;
++      fork
++        spi_read(STATUS, value);
++        begin
++          wait (command_held);
++          core_pulses(lead);
++          adc_pulses(1);
++          core_start();
++          #(DRAIN);
++          command_hold = 0;
++        end
++      join
++      if (value !== 16'h0000 && value !== OVERFLOW) begin
++        fail($sformatf("%s, %s: STATUS 0x%04h, expected 0x0000 or 0x%04h", overflow_test, step, value, OVERFLOW));
++      end
++      expect_status(OVERFLOW, {step, ", read again"});
++      adc_start();
++      #(DRAIN);
++      expect_status(OVERFLOW, {step, ", adc_clk restarted"});
++      spi_write(STATUS, OVERFLOW);
++      expect_status(16'h0000, {step, ", cleared"});
++    end
++  endtask
++
++  // The second of two writes of 1 waits as a pending clear. Each request falls or rises on a core_clk edge that
++  // comes before the reader has seen the eight samples written just before it, so the fifo is full on the
++  // following adc_clk edges. The write side sees it full on the pending clear's clearing edge, the third adc_clk
++  // edge after its request, only if the reader drains after the first of those edges. With the drain before it,
++  // only the samples lost on the two edges before the clearing edge set the flag, and the clear removes them.
++  task automatic overflow_pending_set_wins();
++    string step;
++    for (int collide = 0; collide < 2; collide++) begin
++      step = collide ? "loss on the pending clear's clearing edge" : "losses before the pending clear's clearing edge";
++      lose_samples(1);
++      adc_stop();
++      #(DRAIN);
++      core_stop();
++
++      // first request after a full fifo, pending write, clearing edge with a loss
++      spi_write(STATUS, OVERFLOW);
++      core_pulses(2);
++      adc_pulses(FIFO_DEPTH);
++      core_pulses(1);
++      adc_pulses(1);
++      core_start();
++      spi_write(STATUS, OVERFLOW);
++      core_stop();
++      adc_pulses(2);
++
++      // first request falls
++      core_pulses(1);
++      adc_pulses(FIFO_DEPTH);
++      core_pulses(2);
++      adc_pulses(1);
++      core_start();
++      #(DRAIN);
++      core_stop();
++      adc_pulses(2);
++
++      // pending request rises
++      core_pulses(1);
++      adc_pulses(FIFO_DEPTH);
++      core_pulses(2);
++      if (!collide) begin
++        core_start();
++        #(DRAIN);
++        core_stop();
++      end
++      adc_pulses(1);
++      core_start();
++      #(DRAIN);
++      adc_pulses(2);
++      adc_start();
++      #(DRAIN);
++
++      expect_status(collide ? OVERFLOW : 16'h0000, step);
++      #(QUIET);
++      expect_status(collide ? OVERFLOW : 16'h0000, {step, ", later"});
++      if (collide) begin
++        spi_write(STATUS, OVERFLOW);
++        expect_status(16'h0000, {step, ", cleared"});
++      end
++    end
++  endtask
++
 +  initial begin
 +    int ran;
 +    int failures_before;
@@ -527,17 +786,22 @@ diff -ru a/tb/scdma_demod_tb.sv b/tb/scdma_demod_tb.sv
 +        overflow_test = overflow_tests[index];
 +        failures_before = failures;
 +        restart();
-+        case (index)
-+          0: overflow_single();
-+          1: overflow_stop_odd();
-+          2: overflow_stop_even();
-+          3: overflow_status();
-+          4: overflow_clear();
-+          5: overflow_set_wins();
-+          6: overflow_rst_n();
-+          7: overflow_capture_reset();
-+          8: overflow_datapath_reset();
-+          default: overflow_fifo_intact();
++        case (overflow_test)
++          "overflow_single": overflow_single();
++          "overflow_stop_odd": overflow_stop_odd();
++          "overflow_stop_even": overflow_stop_even();
++          "overflow_status": overflow_status();
++          "overflow_clear": overflow_clear();
++          "overflow_set_wins": overflow_set_wins();
++          "overflow_rst_n": overflow_rst_n();
++          "overflow_capture_reset": overflow_capture_reset();
++          "overflow_datapath_reset": overflow_datapath_reset();
++          "overflow_fifo_intact": overflow_fifo_intact();
++          "overflow_reset_in_clear": overflow_reset_in_clear();
++          "overflow_clear_after_reset": overflow_clear_after_reset();
++          "overflow_adc_stop_in_clear": overflow_adc_stop_in_clear();
++          "overflow_read_on_set": overflow_read_on_set();
++          default: overflow_pending_set_wins();
 +        endcase
 +        $display("%0.1f ns: %s %s", $realtime, overflow_test, failures == failures_before ? "passed" : "failed");
 +        ran++;

@@ -35,7 +35,8 @@ def measure(arguments, corner, mode):
     report = work / f"clock_{corner}_{mode}.tsv"
     log = work / f"clock_{corner}_{mode}.log"
     environment = dict(os.environ, REPORT_ODB=str(arguments.odb), REPORT_SPEF_DIR=str(arguments.spef_dir),
-                       REPORT_CORNER=corner, REPORT_MODE=mode, REPORT_FILE=str(report),
+                       REPORT_SPEF_STAGE=arguments.spef_stage, REPORT_CORNER=corner, REPORT_MODE=mode,
+                       REPORT_FILE=str(report),
                        FLOW_SDC=str(arguments.constraints / f"{mode}.sdc"), CONSTRAINTS_DIR=str(arguments.constraints))
     script = Path(__file__).with_name("clock_report.tcl")
     report.unlink(missing_ok=True)
@@ -231,8 +232,10 @@ def table(arguments, results):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("odb", type=Path)
-    parser.add_argument("--spef-dir", type=Path, help="folder of 11_final_slow.spef and 11_final_fast.spef "
+    parser.add_argument("--spef-dir", type=Path, help="folder of the extraction's slow and fast files "
                         "(default: the database's folder)")
+    parser.add_argument("--spef-stage", default="11_final", help="stage of the extraction, read as STAGE_slow.spef "
+                        "and STAGE_fast.spef (default: 11_final, the routed database before its ECO)")
     parser.add_argument("--constraints", type=Path, default=Path(__file__).resolve().parent.parent / "constraints")
     parser.add_argument("--out", type=Path, required=True)
     arguments = parser.parse_args()

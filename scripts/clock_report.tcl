@@ -17,7 +17,8 @@ proc emit { args } {
 }
 
 # parasitics
-# a routed database is timed only on the extracted corner files that the finish stage wrote beside it
+# a routed database is timed only on the extracted corner files of the stage given, by default those that the
+# finish stage wrote beside it
 set routed 0
 foreach net [$block getNets] {
   if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
@@ -26,7 +27,7 @@ foreach net [$block getNets] {
   }
 }
 if { $routed } {
-  set spef [file join $::env(REPORT_SPEF_DIR) 11_final_$corner.spef]
+  set spef [file join $::env(REPORT_SPEF_DIR) $::env(REPORT_SPEF_STAGE)_$corner.spef]
   if { ![file readable $spef] } {
     error "clock report: $::env(REPORT_ODB) is routed, and its $corner corner parasitics $spef are missing"
   }

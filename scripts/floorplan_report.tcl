@@ -113,7 +113,7 @@ foreach inst [$block getInsts] {
   set clock [source_net [pin_net $inst CLK]]
   set gate [[$clock getFirstOutput] getInst]
   if { [string match sg13g2_lgcp* [[$gate getMaster] getName]] } {
-    set mux [[[$gate findITerm GATE] getNet] getFirstOutput]
+    set mux [[source_net [pin_net $gate GATE]] getFirstOutput]
     if { $mux ne "NULL" && [[$mux getInst] findITerm A1] ne "NULL" } {
       set enable [source_net [pin_net [$mux getInst] A1]]
       if { [info exists group_of_enable($enable)] } {
