@@ -207,10 +207,11 @@ has been run yet.
      - The flag is a sticky level on ``adc_clk``, crossed by ``sync_2ff`` and cleared by a four-phase handshake
        from the write of 1. A loss on the clearing edge keeps the flag. ``rst_n``, CONTROL[0] and CONTROL[1] each
        clear both sides.
-     - bench: one lost sample; ``core_clk`` stopped across an odd and an even number of lost samples; each reset
-       alone after an overflow; a loss on the clearing edge; model tests
-       test_lost_sample_abandons_its_interval_at_the_next_adc_sync, test_loss_after_a_clear_sets_the_flag_again
-       and test_each_reset_clears_overflow
+     - test=overflow, cases overflow_single (one lost sample), overflow_stop_odd and overflow_stop_even
+       (``core_clk`` stopped across 5 and 18 lost samples), overflow_rst_n, overflow_capture_reset and
+       overflow_datapath_reset (each reset alone after an overflow) and overflow_set_wins (a loss on the clearing
+       edge); model tests test_lost_sample_abandons_its_interval_at_the_next_adc_sync,
+       test_loss_after_a_clear_sets_the_flag_again and test_each_reset_clears_overflow
      - model tests pass; bench not yet run
    * - E2
      - A spare scan flop stood in no chain. A new flop hung on the nearest clock leaf could give that leaf a ninth
@@ -220,8 +221,8 @@ has been run yet.
      - Spare flops are plain flops outside the chains, with their inputs tied low. Each new flop goes on a leaf
        with room under its own group's gate or gets a clock buffer of its own, and the ``adc_clk`` flops stay
        west of the first group boundary.
-     - scan shift simulation of all 16 chains on the ECO database; the floorplan and scan check on the ECO
-       database
+     - ``make eco-scan-sim`` (scan shift simulation of all 16 chains on the ECO database) and
+       ``make eco-floorplan-check`` (floorplan and scan check on the ECO database)
      - not yet run
    * - E3
      - The new paths from the read pointer into ``u_read_sync`` and from the flag into ``u_overflow_sync`` have
@@ -268,9 +269,9 @@ has been run yet.
        realigns capture at the next frame start.
      - model tests test_lost_sample_abandons_its_interval_at_the_next_adc_sync,
        test_lost_sample_leaves_the_rest_of_the_frame_one_hop_step_behind and
-       test_lost_sample_in_a_first_interval_misses_the_frame_start; bench: a lost sample with ``adc_sync`` on
-       every interval and hopping on, and the loss of a frame's first sample, both checked word by word against
-       the model
+       test_lost_sample_in_a_first_interval_misses_the_frame_start; test=overflow, case overflow_fifo_intact (a
+       sample lost with the frame start stored and no later ``adc_sync``, after which the interval still decodes
+       in full). No bench case checks the words of a frame with a lost sample against the model.
      - model tests pass; bench not yet run
    * - E7
      - The interface said that the register file is reset by ``rst_n`` only, while CONTROL[0] and CONTROL[1]
@@ -282,8 +283,12 @@ has been run yet.
      - The interface names STATUS[6] as the exception to the register-file reset and the bit-6 clear as the
        exception to the write rule, has the host read STATUS before a reset pulse, and gives each of these
        outcomes among the requests that meet and the resets in mid-traffic.
-     - bench: each reset alone after an overflow; a loss on the clearing edge; a write of 1 while capture is
-       held in reset and while ``adc_clk`` is stopped; a read that lands on the set
+     - test=overflow, cases overflow_rst_n, overflow_capture_reset, overflow_datapath_reset and
+       overflow_reset_in_clear (each reset after an overflow and during a clear), overflow_set_wins and
+       overflow_pending_set_wins (a loss on the clearing edge), overflow_clear_after_reset (a write of 1 while
+       capture is held in reset and just after its release with ``adc_clk`` stopped), overflow_clear and
+       overflow_adc_stop_in_clear (a write of 1 while ``adc_clk`` is stopped) and overflow_read_on_set (a read
+       that lands on the set)
      - not yet run
    * - E8
      - The plan put the set two to three ``core_clk`` edges after the lost sample and a clear about two
@@ -295,8 +300,9 @@ has been run yet.
      - The specification counts each latency edge by edge from the RTL and the constraint and states it once, in
        edges and in nanoseconds at the specified clocks. The interface and the integration notes refer to it.
        The count of entries that the writer can see in use is redone the same way (at most six of eight).
-     - bench: the set and the clear followed edge by edge, with both clocks stepped by whole edges, against the
-       specification's latency table
+     - No bench case compares the latency table. The cases of test=overflow step both clocks by whole edges,
+       and overflow_set_wins, overflow_pending_set_wins and overflow_adc_stop_in_clear depend on the clearing
+       edge being the third ``adc_clk`` edge after the request rises.
      - not yet run
    * - E9
      - A clear erases every loss before its clearing edge, including losses after the host's write, which no
@@ -306,8 +312,9 @@ has been run yet.
      - The specification states the window in edges and nanoseconds, with and without a pending clear. The
        interface says that such losses are erased, and the host writes the clear right after its read of 1, so
        that they fall among the discarded words.
-     - bench: a loss between a write of 1 and its clearing edge, and one before the clearing edge of a pending
-       clear, both erased
+     - test=overflow, cases overflow_set_wins (losses between a write of 1 and its clearing edge, erased) and
+       overflow_clear, overflow_adc_stop_in_clear and overflow_pending_set_wins (losses after a write of 1 and
+       before the clearing edge of its pending clear, erased)
      - not yet run
    * - E10
      - The spare cells serve no function in this change, and the spare flops are not scanned, which
@@ -318,8 +325,8 @@ has been run yet.
        1.0, with no spare cells, does not allow. The specification lists the spare flops among the unscanned flops as plain
        ``sg13g2_dfrbp_1`` cells with clock, data and reset tied low, in no chain and serving no function until a
        later change, and gives the spare table measured on a development run of the ECO stage.
-     - scan shift simulation of all 16 chains on the ECO database, with the spare flops outside the chains; the
-       spare report of the ECO stage
+     - ``make eco-scan-sim`` on the ECO database, with the spare flops outside the chains; the spare report of
+       the ECO stage
      - development run of the ECO stage: 28 clusters on a 250 um grid, 308 cells with their tie cells,
        4,064.3 um2; scan simulation not yet run
    * - E11
@@ -330,5 +337,6 @@ has been run yet.
      - low
      - The specification and the interface give the outcome of each case, and each becomes a bench case of
        release 1.1.
-     - bench: each of the five cases
+     - test=overflow, cases overflow_reset_in_clear, overflow_clear_after_reset, overflow_adc_stop_in_clear,
+       overflow_read_on_set and overflow_pending_set_wins, each of which also runs alone with +test=NAME
      - not yet run
