@@ -47,7 +47,8 @@ early: $(PLACED_ODB)
 ci: model-test function-checks eco-bench global-place early floorplan-check
 
 # the whole chip from a clean checkout to GDS, then the sign-off command and the own checks on the final database;
-# release 1.0's sign-off and own checks run beside the ECO stage, then the ECO's sign-off and own checks follow.
+# release 1.0's sign-off and own checks run beside the ECO stage and the ECO's sign-off, then the ECO's own checks
+# follow.
 # Each step runs even when an earlier one fails, and the target fails if any did.
 final_checks = scan-sim mbist-sim xcheck hold-area utilization clock-report ir-shift ir-full
 SIGNOFF_THREADS ?= 4
@@ -64,10 +65,10 @@ signoff: $(FINAL_GDS)
 	  done; } > build/signoff/base.log 2>&1 & \
 	base=$$!; \
 	$(MAKE) --no-print-directory -o $(FINAL_ODB) -o $(FINAL_GDS) eco || status=1; \
+	signoff run $(ECO_CONFIG) --out build/signoff/$(DESIGN)_eco -j $(THREADS) || status=1; \
 	wait $$base; \
 	cat build/signoff/base.log; \
 	test ! -e build/signoff/base.status || status=1; \
-	signoff run $(ECO_CONFIG) --out build/signoff/$(DESIGN)_eco -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 

@@ -33,7 +33,8 @@ eco_verilog = $(addprefix $(eco_source)/,$(shell python3 -c 'import json, sys; p
 
 eco-synth: $(eco_synth_home)/scdma_demod.v
 
-$(eco_synth_home)/scdma_demod.v: $(eco_source)/applied $(call content,eco_synth,flow/config.mk flow/synth.mk design.json $(wildcard rtl/*.sv) $(flow_sdc_files))
+# the patched copy is an order-only prerequisite: a bench patch re-applies it, but only the RTL and its patch resynthesize
+$(eco_synth_home)/scdma_demod.v: $(call content,eco_synth,flow/config.mk flow/synth.mk design.json $(wildcard rtl/*.sv) eco/rtl.patch $(flow_sdc_files)) | $(eco_source)/applied
 	$(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(eco_synth_home) \
 	  NUM_CORES=$(synth_threads) VERILOG_FILES="$(eco_verilog)" clean_synth
 	$(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(eco_synth_home) \
