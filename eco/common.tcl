@@ -156,3 +156,51 @@ proc gate_of { inst } {
   }
   return ""
 }
+
+# every net that the functional patch made, and every net that a copied gate reads, has exactly one driver; the
+# stage stops otherwise, before anything is placed or routed
+proc check_patch_drivers { new_insts } {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach net [$block getNets] {
+    if { [string match eco_net_* [$net getName]] } {
+      dict set nets [$net getName] $net
+    }
+  }
+  set faults {}
+  foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net eq "NULL" } {
+        if { [string match eco_cell_* [$inst getName]] } {
+          lappend faults "[$inst getName]/[[$iterm getMTerm] getName] unconnected"
+        }
+        continue
+      }
+      dict set nets [$net getName] $net
+    }
+  }
+  dict for {name net} $nets {
+    set drivers 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        incr drivers
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] in {INPUT INOUT} } {
+        incr drivers
+      }
+    }
+    if { $drivers != 1 } {
+      lappend faults "$name has $drivers drivers"
+    }
+  }
+  if { [llength $faults] > 0 } {
+    error "patch: [llength $faults] nets without exactly one driver: [lrange $faults 0 9]"
+  }
+  puts "patch: [dict size $nets] nets of the patch, each with one driver"
+}

@@ -553,12 +553,13 @@ def main():
     for gate, pin, new_net in rewires:
         map_net(new_net)
 
-    # new registers' outputs are their own nets
+    # new registers' outputs are their own nets; a net reached through a buffer takes the register's output net,
+    # which the register drives, and not a net of its own that nothing would drive
     for net, reference in list(mapped.items()):
         if isinstance(reference, tuple) and reference[0] == "anchor_output":
             if reference[1] not in new_registers:
                 raise ValueError(f"patch: {reference[1]}/{reference[2]} has no net in the released database")
-            mapped[net] = ("new", net)
+            mapped[net] = ("new", new.instances[reference[1]][1][reference[2]])
 
     # tcl
     net_names = {}

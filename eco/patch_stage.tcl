@@ -31,6 +31,7 @@ source $build_dir/patch.tcl
 set new_insts $::patch_new_insts
 set new_registers $::patch_new_registers
 puts "eco: [llength $new_insts] cells added by the patch, [llength $new_registers] of them registers"
+check_patch_drivers $new_insts
 
 # gates left without load, found by net name since a destroyed net's handle is stale
 set swept {}
