@@ -96,6 +96,96 @@ proc patch_violators { } {
   return [dict values $drivers]
 }
 
+# drivers of the patch's nets over the fanout limit (eight in the kit's Liberty). Copying a cone through the
+# resynthesized netlist's buffers gives a copied gate every load of its buffer tree, and a reused released net can
+# gain loads, so the loads are split into groups of at most eight by place, each behind a new buffer at the
+# group's centre. A released driver first keeps its own loads and only the patch's new loads go behind buffers.
+proc fanout_violators { } {
+  set drivers [dict create]
+  foreach pin_name [electrical_violators -max_fanout] {
+    set pin [get_pins -quiet $pin_name]
+    if { $pin eq "" || [get_property $pin direction] ne "output" } {
+      continue
+    }
+    if { ![dict exists $::patch_nets [get_full_name [get_nets -of_objects $pin]]] } {
+      continue
+    }
+    dict set drivers [get_full_name $pin] $pin
+  }
+  return [dict values $drivers]
+}
+
+proc pin_center { pin } {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+}
+
+# groups of at most LIMIT pins, by halving along the longer side of their spread
+proc group_pins { pins limit } {
+  if { [llength $pins] <= $limit } {
+    return [list $pins]
+  }
+  set placed {}
+  foreach pin $pins {
+    lappend placed [concat [list $pin] [pin_center $pin]]
+  }
+  set xs [lsort -real [lmap entry $placed { lindex $entry 1 }]]
+  set ys [lsort -real [lmap entry $placed { lindex $entry 2 }]]
+  set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
+  set sorted [lmap entry [lsort -real -index $axis $placed] { lindex $entry 0 }]
+  set groups [expr { ([llength $pins] + $limit - 1) / $limit }]
+  set half [expr { (($groups + 1) / 2) * $limit }]
+  return [concat [group_pins [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
+    [group_pins [lrange $sorted $half end] $limit]]
+}
+
+proc split_fanout { driver limit } {
+  set net [get_nets -of_objects $driver]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set moved $loads
+  if { [dict exists $::released [get_full_name [get_cells -of_objects $driver]]] } {
+    set moved {}
+    foreach pin $loads {
+      if { ![dict exists $::released [get_full_name [get_cells -of_objects $pin]]] } {
+        lappend moved $pin
+      }
+    }
+    set groups [expr { ([llength $moved] + $limit - 1) / $limit }]
+    if { [llength $moved] == 0 || [llength $loads] - [llength $moved] + $groups > $limit } {
+      set moved $loads
+    }
+  }
+  set buffers 0
+  foreach group [group_pins $moved $limit] {
+    set x 0.0
+    set y 0.0
+    foreach pin $group {
+      lassign [pin_center $pin] px py
+      set x [expr { $x + $px }]
+      set y [expr { $y + $py }]
+    }
+    set count [llength $group]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $group -buffer_name eco_fanout \
+      -location [list [expr { $x / $count }] [expr { $y / $count }]]
+    incr buffers
+  }
+  return $buffers
+}
+
+set fanout_buffers 0
+for { set round 0 } { $round < 3 && [llength [fanout_violators]] > 0 } { incr round } {
+  foreach driver [fanout_violators] {
+    incr fanout_buffers [split_fanout $driver 8]
+  }
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/1_patch_$corner.spef
+  }
+}
+puts "$session: [llength [fanout_violators]] drivers of the patch's nets still over the fanout limit,\
+  $fanout_buffers buffers added"
+
 proc larger_cell { master } {
   if { ![regexp {^(sg13g2_\w+)_(\d+)$} $master -> base size] } {
     return ""
@@ -188,6 +278,7 @@ foreach corner $corners {
 }
 session_report "after"
 report_electrical "$session after"
+puts "$session after: [llength [electrical_violators -max_fanout]] pins over the fanout limit"
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 connect_supplies
