@@ -827,6 +827,12 @@ that (74.2 ns in all, counted as in section Latencies). That is by the sixth ``a
 the writer never sees more than six of the eight entries in use. The FIFO can fill only while ``core_clk`` is
 stopped or runs below about 85 MHz.
 
+One case follows from the structure and is not a bench case. If ``adc_clk`` stops while the write side sees the
+FIFO full, ``u_read_sync`` holds the read pointer of that moment. When ``adc_clk`` runs again, its first two edges
+still compare with that pointer, so samples on them are dropped and set the flag even if ``core_clk`` has drained
+the FIFO meanwhile. The FIFO can only have been full if ``core_clk`` was stopped or slow before, so the host sees
+these losses together with the ones that filled it.
+
 Flag and clear
 --------------
 
@@ -941,8 +947,9 @@ most k periods after it.
 A register write takes effect at most eight core cycles (60.1 ns) after its 24th rising ``spi_sclk`` edge
 (*scdma_demod interface*, section SPI frames). The clear of STATUS[6] is the exception. Its write is taken within
 that time, but the clear crosses to ``adc_clk`` and back, so STATUS[6] can read 1 for up to 116.4 ns after that
-edge. Losses happen only while ``core_clk`` is stopped or slow, and the windows in which a clear erases them then
-grow with the clock periods, as the edge counts give.
+edge. Losses happen only while ``core_clk`` is stopped or slow, or on the first two edges of an ``adc_clk``
+that restarts after it stopped with the FIFO seen full (section Full compare and dropped samples), and the
+windows in which a clear erases them then grow with the clock periods, as the edge counts give.
 
 The next frame's read is copied at least 600 ns after the 24th edge of a write (200 ns with ``spi_cs_n`` high,
 50 ns to the first ``spi_sclk`` edge and seven periods). With both clocks running, a STATUS read in the frame
@@ -1046,8 +1053,8 @@ The ECO stage puts a cluster on each point of a 250 um square grid centred on th
 40 um of a macro, and places it in free rows (filler space), so no cell of release 1.0 moves. The plan sets the
 count at 0.5 to 1% of the logic cells. Release 1.0 has 34,461 logic cells (final-3, counting flops and leaving
 out buffers, delay cells, tie cells, antenna diodes and fill), so the range is 172 to 345 spare cells, or 22 to
-43 clusters. The figures below were measured on a development run of the ECO stage, and the run of record may
-change them slightly.
+43 clusters. The figures below were measured on a development run of the ECO stage and again on final-4, whose
+ECO stage ran on a rebuild of release 1.0's database (*Runs*, final-4).
 
 .. list-table:: Spare cells
    :header-rows: 1
@@ -1055,22 +1062,22 @@ change them slightly.
 
    * - figure
      - development run of the ECO stage
-     - run of record
+     - final-4
    * - clusters
      - 28
-     - not yet run
+     - 28
    * - spare cells
      - 224 (0.65% of the logic cells)
-     - not yet run
+     - 224 (0.65% of the logic cells)
    * - tie cells
      - 84
-     - not yet run
+     - 84
    * - cells with their tie cells
      - 308
-     - not yet run
+     - 308
    * - area, tie cells included
      - 4,064.3 um2 (0.11 points of core utilization)
-     - not yet run
+     - 4,064.3 um2 (0.11 points of core utilization)
 
 Verification of release 1.1
 ---------------------------

@@ -9,7 +9,7 @@ eco_env = FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(eco_build) RELEASE_BUILD=$(flow_b
   FLOW_SDC=$(CURDIR)/constraints/flow.sdc CONSTRAINTS_DIR=$(CURDIR)/constraints
 eco_scripts = eco/common.tcl $(flow_sdc_files) flow/settings.tcl flow/corners.tcl
 
-.PHONY: eco-source eco-bench eco-function-checks eco-synth eco-patch eco-repair eco-route eco-report eco-gds eco
+.PHONY: eco-source eco-bench eco-function-checks eco-synth eco-patch eco-repair eco-route eco-report eco-gds eco eco-image
 
 # the released sources, patched in a copy
 eco-source: $(eco_source)/applied
@@ -122,3 +122,8 @@ $(ECO_GDS): $(eco_build)/final.odb $(call content,eco_gds,flow/gds.py flow/fill.
 eco: $(ECO_GDS) $(eco_build)/reports/timing.txt
 
 include eco/checks.mk
+
+# the picture of the ECO database (spare cells and the other added cells highlighted), drawn offscreen
+eco-image: $(eco_build)/final.odb
+	FLOW_BUILD=$(eco_build) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit eco/save_image.tcl > $(eco_logs)/save_image.log 2>&1

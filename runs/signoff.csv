@@ -16,3 +16,20 @@ scdma_demod,setup_slack_ns,0.177666
 scdma_demod,synth_cells,42468
 scdma_demod,timed_endpoints,97019
 scdma_demod,wire_length_um,3.20039e+06
+scdma_demod_eco,bench_interval_cycles,2046
+scdma_demod_eco,bench_latency_ns,17590
+scdma_demod_eco,bench_load_end_ns,224008
+scdma_demod_eco,bench_load_start_ns,51213
+scdma_demod_eco,cell_area_um2,1.12407e+06
+scdma_demod_eco,core_area_um2,3.82477e+06
+scdma_demod_eco,die_area_um2,7.41524e+06
+scdma_demod_eco,excepted_endpoints,4576
+scdma_demod_eco,exceptions,22
+scdma_demod_eco,hold_slack_ns,0.044672
+scdma_demod_eco,max_delays_ns,47.512
+scdma_demod_eco,period_ns,7.512
+scdma_demod_eco,power_mw,152.352
+scdma_demod_eco,setup_slack_ns,0.126541
+scdma_demod_eco,synth_cells,42593
+scdma_demod_eco,timed_endpoints,97237
+scdma_demod_eco,wire_length_um,3.21747e+06

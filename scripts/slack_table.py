@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Worst slack by mode and corner of two sign-off runs, side by side, as a reStructuredText table.
 
-Reads the slack check's items (setup/MODE/CORNER and hold/MODE/CORNER) of each run's report.json and prints, for
-each mode, both releases' worst setup and hold slack at the slow, typical and fast corners and the difference.
+Reads the slack check's items of each run's report.json and prints, for each mode, both releases' worst setup
+slack (the lower of setup/MODE/CORNER and output_setup/MODE/CORNER) and worst hold slack (the lower of hold and
+output_hold) at the slow, typical and fast corners, and the difference.
 A missing report, check or item, or an item whose text gives no slack, stops the script with an error.
 
     python3 scripts/slack_table.py --base build/signoff/scdma_demod/report.json \
@@ -33,18 +34,21 @@ def read_slacks(path):
     for item in check.get("items", []):
         name = item.get("name", "")
         parts = name.split("/")
-        if len(parts) != 3 or parts[0] not in ("setup", "hold"):
+        if len(parts) != 3 or parts[0] not in ("setup", "hold", "output_setup", "output_hold"):
             continue
         match = SLACK.match(": " + item.get("text", ""))
         if match is None:
             sys.exit(f"slack_table: {path}: no slack in item {name}: {item.get('text', '')!r}")
         slacks[tuple(parts)] = float(match.group(1))
+    worst = {}
     for kind in ("setup", "hold"):
         for mode in MODES:
             for _, corner in CORNERS:
-                if (kind, mode, corner) not in slacks:
-                    sys.exit(f"slack_table: {path} has no item {kind}/{mode}/{corner}")
-    return slacks
+                for item in (kind, "output_" + kind):
+                    if (item, mode, corner) not in slacks:
+                        sys.exit(f"slack_table: {path} has no item {item}/{mode}/{corner}")
+                worst[(kind, mode, corner)] = min(slacks[(kind, mode, corner)], slacks[("output_" + kind, mode, corner)])
+    return worst
 
 
 def main():
