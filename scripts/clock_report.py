@@ -53,7 +53,7 @@ def measure(arguments, corner, mode):
 def read(report):
     data = defaultdict(list)
     fields = {"parasitics": 2, "register": 6, "gate": 5, "macro": 6, "read_register": 5, "write_register": 5,
-              "port_register": 6, "forwarded": 4}
+              "port_register": 6, "forwarded": 4, "tied": 2}
     for number, line in enumerate(report.read_text().splitlines(), 1):
         values = line.split("\t")
         if fields.get(values[0]) != len(values):
@@ -114,7 +114,7 @@ def analyse(data):
             advance[kind][master].append(float(latency) - macro_latency[macro])
     return {"main": main, "stray": stray, "taps": taps, "gates": gates, "subtrees": subtrees, "macros": macros,
             "advance": advance, "ports": analyse_ports(data), "forwarded": data["forwarded"],
-            "parasitics": data["parasitics"]}
+            "parasitics": data["parasitics"], "tied": [pin for (pin,) in data["tied"]]}
 
 
 def analyse_ports(data):
@@ -169,6 +169,9 @@ def table(arguments, results):
         lines.append(f"  {end} at {corners}: {register_name(found[0][3])} below {short(found[0][1])}")
         if found[0][3] != found[1][3]:
             lines.append(f"  {end} at the fast corner: {register_name(found[1][3])} below {short(found[1][1])}")
+    if slow["tied"]:
+        lines.append(f"  {len(slow['tied'])} registers have their clock pin tied by a tie cell (spare flops) and are "
+                     f"left out, such as {register_name(slow['tied'][0])}")
     if slow["stray"]:
         lines.append(f"  {len(slow['stray'])} core_clk registers hang on no clock gate and are no intended tap, "
                      f"such as {register_name(slow['stray'][0][3])}")

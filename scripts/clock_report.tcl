@@ -172,6 +172,13 @@ if { $::env(REPORT_MODE) eq "func" } {
     if { [[$iterm getInst] isBlock] || [$iterm getNet] eq "NULL" } {
       continue
     }
+    # a register whose clock pin a tie cell holds (a spare flop) has no clock on purpose and is listed apart; any
+    # other register that no clock reaches stops the report
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
+      emit tied [get_full_name $pin]
+      continue
+    }
     lassign [source_of [$iterm getNet]] source depth
     emit register [clock_names $pin] $source $depth [get_full_name $pin] [latency $pin]
   }
