@@ -13,8 +13,9 @@ commit de20794 in a fresh clone, which sign-off passed in every check, and its f
 off. Figures marked as measured on final-3 were taken from that database by ``make integration-figures``, as
 described under Clock insertion.
 
-Release 1.1 adds a capture overflow flag, STATUS[6], made as a functional ECO on release 1.0's database. It is not
-yet signed off, and every figure below is release 1.0's unless it is marked as release 1.1.
+Release 1.1 adds a capture overflow flag, STATUS[6], made as a functional ECO on release 1.0's database. Its ECO
+database passed sign-off in run final-4, but release 1.1 is not yet released (its run of record has not been run),
+and every figure below is release 1.0's unless it is marked as release 1.1.
 
 
 Pad ring
@@ -748,22 +749,22 @@ hold 0 and a pattern generator treats them as constants.
 
    * - figure
      - plan
-     - ECO database
+     - ECO database, final-4
    * - scan flops
      - 11,285
-     - not yet measured
+     - 11,285
    * - flops of group 0
      - 2,834 (25.1%)
-     - not yet measured
+     - 2,834 (25.1%)
    * - chain lengths
      - within 5% of each other
-     - not yet measured
+     - 704 to 722 (chain 14, group 0, takes all 18 new flops: 704 in release 1.0), 2.6% apart
    * - tester cycles for a load or unload
      - four per bit of the longest chain
-     - not yet measured
+     - 2,888 (release 1.0: 2,820)
    * - flops outside the chains
      - 3 and one spare flop per cluster (28 on a development run of the ECO stage)
-     - not yet measured
+     - 3 and the 28 spare flops (31 registers, scan simulation of final-4)
 
 Memory BIST
 -----------

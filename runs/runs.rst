@@ -1,8 +1,9 @@
 Runs
 ====
 
-``signoff.csv`` holds the main figures of final-3 as written by ``signoff run --record`` (timing, layout and bench
-checks), against which later sign-off runs compare. Each row below is one run of the flow on the whole chip at the slow corner (1.08 V, 125 C) with 5% derates and
+``signoff.csv`` holds the main figures of final-3 (rows ``scdma_demod``) and of final-4's ECO database of
+release 1.1 (rows ``scdma_demod_eco``), each as written by ``signoff run --record`` of the figure checks (timing,
+layout and bench), against which later sign-off runs of each configuration compare. Each row below is one run of the flow on the whole chip at the slow corner (1.08 V, 125 C) with 5% derates and
 225 ps of setup uncertainty, func mode. Placement figures use ideal clocks and placement parasitics. Areas are
 standard cells without fill, with macros and pads left out.
 
@@ -229,3 +230,34 @@ standard cells without fill, with macros and pads left out.
      - clean
      - 1,117,785
      - :doc:`release_2`
+   * - rebuild-1
+     - 770af4d, fresh clone, make signoff
+     - release 1.0's whole sign-off (SIGNOFF PASS) and own scripts, 4 h 05 min
+     - +0.178 (sign-off)
+     - 0
+     - +0.045 (fast)
+     - 0
+     - clean
+     - 1,117,785
+     - :doc:`rebuild_1`
+   * - final-4
+     - 68bc4bd, fresh clone, make signoff (release 1.0); ECO of release 1.1 at 68bc4bd, 4ae3617 and 523146e on
+       the same folder
+     - release 1.0: whole sign-off (SIGNOFF PASS) and own scripts; release 1.1: ECO stage in three attempts, whole sign-off of attempt C (SIGNOFF PASS) and own scripts
+     - release 1.0 +0.178, release 1.1 +0.127 (sign-off)
+     - 0
+     - release 1.0 +0.045, release 1.1 +0.045 (fast)
+     - 0
+     - clean
+     - release 1.0 1,117,785, release 1.1 1,124,068
+     - :doc:`final_4`
+   * - release-3
+     - 523146e (final-4's ECO database of release 1.1)
+     - release bars and the record on the ECO configuration (SIGNOFF PASS)
+     - +0.127 (sign-off)
+     - 0
+     - +0.045 (fast)
+     - 0
+     - clean
+     - 1,124,068
+     - :doc:`release_3`

@@ -5,26 +5,42 @@ at a core clock of 133.12 MHz. Samples of eight channels enter on the west edge 
 Each 128-chip spreading interval is despread by a streaming 128-point fast Walsh-Hadamard transform, corrected
 with the owning modem's complex gain and phase, sliced (QPSK to 64-QAM) and tracked per modem, and every
 decision leaves on the east edge as a 16-bit word to the MAC. The chip is one flat level: 70 pads, 14 SRAM
-macros and about 34,300 logic cells with 11,270 registers, with full scan in four staggered shift groups and
-memory BIST.
+macros and about 34,300 logic cells with 11,270 registers (release 1.0; release 1.1 adds 18 registers, 107
+gates and 28 clusters of spare cells), with full scan in four staggered shift groups and memory BIST.
 
 ![routed chip: pads, the frame-buffer column on the west, state and map macros on the east](runs/layout.png)
 
 The design is specified in `doc/specification.rst`, its ports and registers in `doc/interface.rst`, its use on a
 board and tester in `doc/integration.rst`, and the review of its plan in `doc/design_review.rst`. Runs are listed
-in `runs/runs.rst`; `runs/routed.png` is the large picture of the routed chip.
+in `runs/runs.rst`; `runs/routed.png` is the large picture of the routed chip, and `runs/eco_layout.png` shows
+release 1.1's ECO database from final-4 (`make eco-image`) with the spare cells in green and the other cells that
+the ECO added in yellow.
 
 ## Status
 
-The chip is **signed off** and **released as 1.0**. The run of record is final-3: `make signoff` in a fresh clone
+| release | what it is | state | commit |
+|---|---|---|---|
+| 1.0 | the chip as specified | **signed off and released** (final-3, `signoff run --release` passed) | 457d8d6, tag `release-1.0` |
+| 1.1 | 1.0 with the capture overflow flag STATUS[6], made as a functional ECO on 1.0's routed database, with spare cells | **not released**: its ECO database passed the ECO configuration's whole sign-off (SIGNOFF PASS, 31 checks), the release bars (release-3) and every own check in final-4, but its run of record has not been run | none yet; final-4's ECO database was built at 523146e |
+
+What is open for release 1.1: its run of record, `make signoff` in a fresh clone of the release commit with an
+empty build folder, has not been run. Run final-4 (runs/final_4.rst) rebuilt release 1.0 that way and signed it
+off, but its ECO part ran three times on the same build folder as two faults were found and mended, so it does
+not show that a fresh checkout builds release 1.1 unaided. Until that run passes, release 1.1's figures below are
+final-4's and release 1.1 is not signed off.
+
+## Release 1.0 status
+
+Release 1.0 is **signed off** and **released**. Its run of record is final-3: `make signoff` in a fresh clone
 of commit de20794 with an empty build folder (runs/final_3.rst), which ended with `SIGNOFF PASS scdma_demod: 30
 passed; not applicable: frozen, rebuilt, levels, faults`, with an empty `signoff/pending`, and every own script
 passed on the same database. `signoff run --release` on that database then passed all 30 checks under the
-release bars (runs/release_2.rst). The head commit builds the same chip: its flow, RTL, constraints, sign-off
-configuration and the scripts that `make signoff` runs equal de20794's. Later commits bring documents, run
-records, the record of figures (`runs/signoff.csv`, rewritten by `signoff run --record` from final-3's database)
-and the scripts of `make integration-figures`, which `make signoff` does not run; a fresh-clone `make signoff` of
-the head commit itself was not run. Figures below name their run.
+release bars (runs/release_2.rst). The head commit rebuilds the same database: its flow, RTL and constraints equal
+de20794's, release 1.0's sign-off configuration holds the same entries (those that the ECO's configuration shares
+now stand in `signoff/scdma_demod.common.toml`, which both include), and `make signoff` in a fresh clone of 68bc4bd with an empty
+build folder (final-4, runs/final_4.rst) rebuilt it and passed release 1.0's sign-off (30 checks, `record` 19 of
+19 against final-3's figures) and every own script with final-3's figures. Figures in this section name their
+run.
 
 On final-3's database sign-off met setup and hold in func, bist, shift and capture at the slow, typical and fast
 corners, every slew and capacitance limit, the clock checks, the antenna rule, the outline goals, IR drop, DRC
@@ -86,8 +102,13 @@ Known weaknesses that are not failing items:
   sign-off checks only their listing: the read holding register into the SPI transmit shifter (needs
   `spi_sclk` at or below 20 MHz), the SPI shifter's and frame registers' reset release (needs `spi_cs_n` high
   while `rst_n` rises, and 50 ns before the first `spi_sclk` edge), and `rst_n` held high through capture.
-- The capture FIFO has no full flag. It cannot overflow while the core side never stalls and `core_clk` is
-  faster than `adc_clk`.
+- Release 1.0's capture FIFO has no full flag. It cannot overflow while the core side never stalls and `core_clk`
+  is faster than `adc_clk`. Release 1.1 drops a sample that finds it full and sets STATUS[6], but a lost sample
+  still leaves the rest of its frame misaligned (decoded one sample late, later intervals numbered one lower),
+  so the host discards the words up to the next frame start (*scdma_demod specification*, section Release 1.1
+  capture overflow flag). The fix that marks the next accepted entry is not in release 1.1. A loss can also
+  happen on the first two edges of an `adc_clk` that restarts after stopping with the FIFO seen full, a case that
+  no bench case covers.
 - A capture reset alone restarts the frame-buffer half at 0 while an earlier interval may still be decoded, so the
   interface requires the host to issue it only after the last word of any interval in decode.
 - The divide-by-two register keeps running in scan mode, so in capture the output port's pop and holding logic
@@ -110,6 +131,85 @@ Known weaknesses that are not failing items:
   netlist.
 - The kit's DRC marks 867 recommended-rule markers (Pad.fR, metal exit length) where each bond pad meets its I/O
   cell; sign-off does not count them, since they lie inside the pad cells.
+
+## Release 1.1
+
+Release 1.1 adds one function: STATUS[6], a sticky capture overflow flag that is set by every sample that the
+capture FIFO drops because it is full, and is cleared by writing 1 to it or by any reset (*scdma_demod
+specification*, section Release 1.1 capture overflow flag; *scdma_demod interface*, section Capture overflow; the
+host's reaction and the tester program's change in *scdma_demod integration*, sections Capture overflow and Scan
+in release 1.1). It is made the way a change to a released block is made:
+
+- `rtl/` and the flow stay as released. `eco/rtl.patch` and `eco/tb.patch` are applied by make to a copy
+  (`build/eco/source`), which the ECO configuration `signoff/scdma_demod_eco.toml` names; it includes the same
+  locked limits and the entries shared with release 1.0's configuration, lists the three new synchronizer
+  crossings, and has a `[frozen]` table whose start is release 1.0's final database (pins, pin order, outline and
+  placement kept; the 130 gates that the patch's rewiring left without load are listed with the reason) and the
+  goals `cells_moved` (0) and `cells_removed` (at most 130).
+- The ECO stage (`make eco`, scripts in `eco/`) runs on release 1.0's final database as the frozen flow rebuilds
+  it: the patched RTL is synthesized with the frozen settings, `eco/patch.py` compares it with the released
+  netlist by simulation and writes the edits (18 new registers, 107 copied gates, 309 rewired gate pins), the
+  patch stage applies them, checks that each net of the patch has one driver, sweeps the gates left without
+  load, places 28 spare clusters in free rows, puts the new registers on clock leaves with room or on two new
+  clock buffers, stitches them into chain 14 of shift group 0, legalizes only new cells and routes what it
+  touched; then repairs in func, bist, shift and capture (new buffers only; the stage stops if a released cell
+  moved or changed size), routing, antenna repair, extraction, timing of every mode and corner, fill, seal and
+  GDS.
+- `make eco-checks` runs the own checks on the ECO database: scan shift through all 16 chains, memory BIST,
+  four-state reset, the floorplan and scan check, hold-buffer area, utilization, the clock report on the ECO's
+  final extraction and IR drop for both workloads.
+
+Figures of release 1.1 from final-4's ECO database (attempt C, commit 523146e; runs/final_4.rst), against
+release 1.0's from the same run:
+
+| target | limit | release 1.1 | release 1.0 | run |
+|---|---|---|---|---|
+| whole sign-off of the configuration | SIGNOFF PASS | PASS, 31 checks (DRC with the kit's extra rules 3,426 s) | PASS, 30 checks | sign-off, final-4 |
+| release bars | SIGNOFF PASS, nothing open | PASS, 31 checks | PASS, 30 checks (release-2) | release-3 (523146e) |
+| frozen: pins, pin order, outline, placement | unchanged, listed exceptions only | unchanged; cells_moved 0, cells_removed 130 (the listed swept gates), cells_resized 0, cells_added 504, nets_rerouted 705 | not applicable | sign-off frozen and goals, final-4 |
+| equivalence with the resynthesized patched RTL | every register and output | next states of 11,289 registers, 19 outputs, 2,668 macro inputs | 11,271 registers | sign-off equiv, final-4 |
+| bench on the patched RTL, with the overflow run | every run passes | 17 of 17 items (12 runs) | 16 of 16 (11 runs) | sign-off bench, final-4 |
+| gate-level simulation on the final netlist | every run passes | 24 of 24 items | 22 of 22 | sign-off gatesim, final-4 |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | sign-off mutants, final-4 |
+| coverage, lines and branches | 90% | 98.76%, 96.93% | 98.74%, 96.66% | sign-off coverage, final-4 |
+| crossings | every one listed and of its scheme | 20 of 20 items, 3 new synchronizers | 17 of 17 | sign-off crossings, final-4 |
+| setup in every mode, all corners | no negative slack | +0.127 ns (func and bist, slow corner, frame buffer 7 write data) | +0.178 ns | sign-off slack, final-4 |
+| hold in every mode, all corners | no negative slack | +0.045 ns (fast corner) | +0.045 ns | sign-off slack, final-4 |
+| slew, capacitance and fanout | none over | none over (the patch's high-fanout nets split behind 61 buffers) | none over | sign-off electrical, final-4 |
+| DRC, LVS, antenna | clean | clean | clean | sign-off, final-4 |
+| static IR drop per rail, full load | at most 1.6% | 0.64% (7.65 mV) at 152.35 mW | 0.64% at 152.82 mW | sign-off ir, final-4 |
+| static IR drop at 1.25x, both workloads, own script | at most 2% | full 0.77%, shift 0.21% | 0.77%, 0.21% | ir-full and ir-shift on the ECO database, final-4 |
+| scan shift through every chain | 0 mismatches, no macro clocked | 0 mismatches in 135,420 bits, 16 chains of 704 to 722 flops | 704 to 705 flops | eco-scan-sim, final-4 |
+| chain lengths | within 5% | 704 to 722 (2.6%) | 704 to 705 | eco-scan-sim and eco-floorplan-check, final-4 |
+| shift group share of scan flops | at most 30% | 25.1%, 25.0%, 25.0%, 25.0% | 25.0% each | eco-floorplan-check, final-4 |
+| memory BIST on the final netlist | passes, catches a fault | passes; stuck-at-1 in macro 10 flagged alone | the same | eco-mbist-sim, final-4 |
+| control outputs known after reset | never unknown | known in 1,524 samples | the same | eco-xcheck, final-4 |
+| hold buffers | under 10% of cell area | 1.41% (972) | 1.41% (967) | eco-hold-area, final-4 |
+| core utilization | 53% +/- 2 points | 52.02% | 51.86% | eco-utilization, final-4 |
+| clock slew at registers, typical corner | at most 150 ps | 119.4 ps | 119.4 ps | sign-off clocks, final-4 |
+| spare cells | 0.5 to 1% of the logic cells | 224 in 28 clusters on a 250 um grid (0.65%), with 84 tie cells, 4,064.3 um2 | none | patch stage, final-4 |
+
+The clock report on the ECO's final extraction (`make eco-clock-report`, commit e2185e7, on final-4's ECO
+database) gives core_clk register arrivals of 3.047 to 3.853 ns at the slow corner (release 1.0: 3.046 to 3.864)
+and leaves out the 28 spare flops, whose clock pins are tied.
+
+Both releases' worst slack by mode and corner is in runs/final_4.rst. The ECO gives away margin in three places
+by more than 10 ps, each named there with its cause: setup in func and bist at the slow corner, +0.178 to
++0.127 ns (-51 ps) and at the typical corner -37 ps, on the write data bit 23 of frame buffer 7, whose first net
+the incremental routing rerouted (122.6 to 132.8 fF at a `sg13g2_buf_1`); and hold in capture at the slow corner,
++0.199 to +0.180 ns, on `adc_frame` into `pad_frame`, whose `adc_clk` leaf is 36 ps later under the load of the
+two new clock buffers. The stage does not move or resize released cells, and no buffer on those nets was tried.
+
+Weaknesses of release 1.1's ECO, not failing items:
+
+- The incremental routing reroutes released nets beside new cells (705 nets rerouted in all), which is where the
+  margin above went; the stage neither limits that nor repairs a released net it made slower.
+- `eco/patch.py` decides which released nets to reuse and which pins changed by simulating both netlists on
+  16,384 random vectors, not by proof. Sign-off's equivalence check proves the patched database against the
+  resynthesized netlist afterwards; it caught attempt A's undriven net, after which the patch stage checks that
+  every net of the patch has one driver.
+- The ECO stage ran only as final-4's attempts on a reused build folder; a fresh-clone `make signoff` of one
+  commit through the ECO has not been run (section Status).
 
 ## Clock tree
 
@@ -171,18 +271,24 @@ pin slacks, scan enable tree) on the final database, one corner per OpenSTA sess
 The project needs the installed tools of this machine: Yosys with its built-in slang reader, OpenROAD and
 OpenROAD-flow-scripts with the IHP SG13G2 platform, Verilator 5, Icarus Verilog 13, KLayout, Python 3.11 with
 pytest, and `signoff` (the sign-off command, version 1.6d), which judges every result. Only a `SIGNOFF PASS`
-from `signoff run signoff/scdma_demod.toml` is a sign-off.
+from `signoff run signoff/scdma_demod.toml` (release 1.0) or `signoff run signoff/scdma_demod_eco.toml`
+(release 1.1) is a sign-off.
 
 ## Test command
 
     bash .ci/run
 
-It installs pytest, runs the model tests, `signoff run --only lock,design,bench,mutants,coverage`, synthesis,
-the floorplan with pads, macros and power grid, scan flop swap, global placement, shift group assignment and
-chain stitching, detailed placement, the floorplan and scan check, and `signoff run --early` on the placed
-database. It passed in a fresh clone of commit 457d8d6 (release 1.0), whose flow is that of final-3, with an
-empty HOME, in about 9 minutes (`ci: 5 passed, 0 failed`). `make signoff` rebuilds the chip from
-a clean checkout through the clock tree, repair in every mode, global and detailed routing, finish, ECO and GDS,
-then runs `signoff run signoff/scdma_demod.toml` and the own checks (scan shift, memory BIST, four-state reset,
-hold-buffer area, utilization, clock report and both IR workloads) on the final database; it takes about two and
-a half hours.
+It installs pytest, runs the model tests, `signoff run --only lock,design,bench,mutants,coverage` on release 1.0's
+configuration, `signoff run --only lock,design,bench` on the ECO configuration of release 1.1 (the bench on the
+patched copy of the RTL and bench), synthesis, the floorplan with pads, macros and power grid, scan flop swap,
+global placement, shift group assignment and chain stitching, detailed placement, the floorplan and scan check,
+and `signoff run --early` on the placed database. It passed in a fresh clone of commit 68bc4bd with an empty
+HOME in 683 s (`ci: 6 passed, 0 failed`).
+
+`make signoff` rebuilds release 1.0 from a clean checkout through the clock tree, repair in every mode, global
+and detailed routing, finish, ECO and GDS; then runs release 1.0's `signoff run signoff/scdma_demod.toml` and its
+own checks (scan shift, memory BIST, four-state reset, hold-buffer area, utilization, clock report and both IR
+workloads) beside the ECO stage of release 1.1 and the ECO's `signoff run signoff/scdma_demod_eco.toml`, and
+ends with the own checks on the ECO database. Release 1.0's `make signoff` alone took 4 h 05 min on this
+15-core machine, of which the DRC check took 4,960 s (rebuild-1, a fresh clone of 770af4d; runs/rebuild_1.rst),
+not the two and a half hours that this README gave before.
