@@ -282,8 +282,8 @@ It installs pytest, runs the model tests, `signoff run --only lock,design,bench,
 configuration, `signoff run --only lock,design,bench` on the ECO configuration of release 1.1 (the bench on the
 patched copy of the RTL and bench), synthesis, the floorplan with pads, macros and power grid, scan flop swap,
 global placement, shift group assignment and chain stitching, detailed placement, the floorplan and scan check,
-and `signoff run --early` on the placed database. It passed in a fresh clone of commit 68bc4bd with an empty
-HOME in 683 s (`ci: 6 passed, 0 failed`).
+and `signoff run --early` on the placed database. It passed in a fresh clone of commit b535c78 with an empty
+HOME in 604 s (`ci: 6 passed, 0 failed`).
 
 `make signoff` rebuilds release 1.0 from a clean checkout through the clock tree, repair in every mode, global
 and detailed routing, finish, ECO and GDS; then runs release 1.0's `signoff run signoff/scdma_demod.toml` and its
