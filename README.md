@@ -162,10 +162,10 @@ in release 1.1). It is made the way a change to a released block is made:
 Figures of release 1.1 from final-4's ECO database (attempt C, commit 523146e; runs/final_4.rst), against
 release 1.0's from the same run:
 
-| target | limit | release 1.1 | release 1.0 | run |
+| target | limit | release 1.1 (final-4, 523146e) | release 1.0 (final-4, 68bc4bd) | check in the run |
 |---|---|---|---|---|
 | whole sign-off of the configuration | SIGNOFF PASS | PASS, 31 checks (DRC with the kit's extra rules 3,426 s) | PASS, 30 checks | sign-off, final-4 |
-| release bars | SIGNOFF PASS, nothing open | PASS, 31 checks | PASS, 30 checks (release-2) | release-3 (523146e) |
+| release bars | SIGNOFF PASS, nothing open | PASS, 31 checks (release-3) | PASS, 30 checks (release-2, de20794) | signoff --release |
 | frozen: pins, pin order, outline, placement | unchanged, listed exceptions only | unchanged; cells_moved 0, cells_removed 130 (the listed swept gates), cells_resized 0, cells_added 504, nets_rerouted 705 | not applicable | sign-off frozen and goals, final-4 |
 | equivalence with the resynthesized patched RTL | every register and output | next states of 11,289 registers, 19 outputs, 2,668 macro inputs | 11,271 registers | sign-off equiv, final-4 |
 | bench on the patched RTL, with the overflow run | every run passes | 17 of 17 items (12 runs) | 16 of 16 (11 runs) | sign-off bench, final-4 |
@@ -202,8 +202,11 @@ two new clock buffers. The stage does not move or resize released cells, and no 
 
 Weaknesses of release 1.1's ECO, not failing items:
 
-- The incremental routing reroutes released nets beside new cells (705 nets rerouted in all), which is where the
-  margin above went; the stage neither limits that nor repairs a released net it made slower.
+- The incremental routing reroutes released nets beside new cells (705 nets rerouted in all, final-4 at 523146e),
+  which is where the margin above went; the stage neither limits that nor repairs a released net it made slower.
+- The fanout limit is met at the repair stage, by splitting the patch's nets behind new buffers, rather than at
+  its cause: `eco/patch.py` copies a cone through the resynthesized netlist's buffer trees and gives the copied
+  gate every load of the tree. Keeping those trees in the copy would need no fanout repair.
 - `eco/patch.py` decides which released nets to reuse and which pins changed by simulating both netlists on
   16,384 random vectors, not by proof. Sign-off's equivalence check proves the patched database against the
   resynthesized netlist afterwards; it caught attempt A's undriven net, after which the patch stage checks that
