@@ -1,8 +1,13 @@
 VIEWS_BUILD ?= $(CURDIR)/build/views
+# the database and GDS that the views describe, release 1.0's unless eco-views names release 1.1's; the content
+# stamps take the prefix so that the two sets of views do not share them
+VIEWS_ODB ?= $(FINAL_ODB)
+VIEWS_GDS ?= $(FINAL_GDS)
+VIEWS_STAMP ?= views
 views_logs = $(VIEWS_BUILD)/logs
 views_corners = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 views_modes = func bist shift capture
-views_env = $(flow_env) VIEWS_BUILD=$(VIEWS_BUILD) VIEWS_DATABASE=$(FINAL_ODB)
+views_env = $(flow_env) VIEWS_BUILD=$(VIEWS_BUILD) VIEWS_DATABASE=$(VIEWS_ODB)
 
 # $(call run_views,LOG,ENVIRONMENT,COMMAND): one session, its log and run time among the views' logs
 run_views = mkdir -p $(views_logs) && \
@@ -19,36 +24,37 @@ views_models = $(foreach corner,$(views_corners),$(VIEWS_BUILD)/scdma_demod_$(co
 views_constraints = $(foreach mode,$(views_modes),$(VIEWS_BUILD)/scdma_demod_$(mode).sdc)
 views_files = $(VIEWS_BUILD)/scdma_demod.gds $(views_database) $(views_models) $(views_constraints)
 
-views_odb := $(call content,views_odb,$(FINAL_ODB))
+views_odb := $(call content,$(VIEWS_STAMP)_odb,$(VIEWS_ODB))
 views_sdc_files = $(wildcard constraints/*.sdc)
 
 .PHONY: views views-check views-test
 
 views: views-check
 
-$(VIEWS_BUILD)/scdma_demod.gds: $(call content,views_gds,$(FINAL_GDS))
-	$(call need_file,$(FINAL_GDS))
-	mkdir -p $(VIEWS_BUILD) && cp $(FINAL_GDS) $@
+$(VIEWS_BUILD)/scdma_demod.gds: $(call content,$(VIEWS_STAMP)_gds,$(VIEWS_GDS))
+	$(call need_file,$(VIEWS_GDS))
+	mkdir -p $(VIEWS_BUILD) && cp $(VIEWS_GDS) $@
 
-$(views_database) &: $(views_odb) $(call content,views_database,flow/views/database.tcl flow/settings.tcl)
-	$(call need_file,$(FINAL_ODB))
+$(views_database) &: $(views_odb) $(call content,$(VIEWS_STAMP)_database,flow/views/database.tcl flow/settings.tcl)
+	$(call need_file,$(VIEWS_ODB))
 	$(call run_views,database,,$(call openroad_views,database))
 
 $(views_models): $(VIEWS_BUILD)/scdma_demod_%.lib: $(VIEWS_BUILD)/scdma_demod_%.spef \
-  $(call content,views_model,flow/views/timing_model.tcl flow/views/libraries.tcl flow/corners.tcl $(views_sdc_files))
+  $(call content,$(VIEWS_STAMP)_model,flow/views/timing_model.tcl flow/views/libraries.tcl flow/corners.tcl $(views_sdc_files))
 	$(call run_views,timing_model_$*,VIEWS_CORNER=$*,$(call openroad_views,timing_model))
 
 $(views_constraints): $(VIEWS_BUILD)/scdma_demod_%.sdc: $(views_odb) \
-  $(call content,views_constraints,flow/views/constraints.tcl $(views_sdc_files))
-	$(call need_file,$(FINAL_ODB))
+  $(call content,$(VIEWS_STAMP)_constraints,flow/views/constraints.tcl $(views_sdc_files))
+	$(call need_file,$(VIEWS_ODB))
 	$(call run_views,constraints_$*,VIEWS_MODE=$* FLOW_SDC=$(CURDIR)/constraints/$*.sdc,$(call openroad_views,constraints))
 
 # read-back
 # a read fails on its tool's warnings too, other than the expected ones: the layout session reads no Liberty, and
 # the timer makes black boxes of the pad ring's physical cells
-views_reads = gds layout supplies $(foreach corner,$(views_corners),$(addprefix $(corner)-,$(views_modes)))
+views_reads = gds layout supplies spef-scale $(foreach corner,$(views_corners),$(addprefix $(corner)-,$(views_modes)))
 views_read_targets = $(addprefix views-read-,$(views_reads))
-views_timing_reads = $(filter-out views-read-gds views-read-layout views-read-supplies,$(views_read_targets))
+views_timing_reads = $(filter-out views-read-gds views-read-layout views-read-supplies views-read-spef-scale,\
+  $(views_read_targets))
 physical_cells = bondpad_70x70|sg13g2_Corner|sg13g2_Filler[0-9]+
 
 # $(call check_views_log,LOG,EXPECTED): fails on the warnings and errors of a log that are not expected
@@ -65,6 +71,11 @@ views-read-layout views-read-supplies: views-read-%:
 	$(call run_views,read_$*,VIEWS_NETLIST=scdma_demod$(if $(filter supplies,$*),_supplies).v,$(call openroad_views,check_layout))
 	$(call check_views_log,$(views_logs)/read_$*.log,WARNING ORD-2011)
 
+# each corner's parasitics are the nominal extraction times the corner's wire capacitance scale
+views-read-spef-scale:
+	$(call run_views,read_spef_scale,,python3 flow/views/check_spef_scale.py --views $(VIEWS_BUILD))
+	$(call check_views_log,$(views_logs)/read_spef_scale.log)
+
 $(views_timing_reads): views-read-%:
 	$(call run_views,read_$*,VIEWS_CORNER=$(firstword $(subst -, ,$*)) VIEWS_MODE=$(lastword $(subst -, ,$*)),\
 	  sta -no_init -exit flow/views/check_timing.tcl)
@@ -73,7 +84,8 @@ $(views_timing_reads): views-read-%:
 views-check: $(views_logs)/read_back.done
 
 $(views_logs)/read_back.done: $(views_files) \
-  $(call content,views_read,flow/views/check_gds.py flow/views/check_layout.tcl flow/views/check_timing.tcl)
+  $(call content,$(VIEWS_STAMP)_read,flow/views/check_gds.py flow/views/check_layout.tcl flow/views/check_timing.tcl \
+  flow/views/check_spef_scale.py)
 	$(MAKE) --no-print-directory $(views_read_targets)
 	touch $@
 
@@ -81,3 +93,13 @@ $(views_logs)/read_back.done: $(views_files) \
 views-test: $(views_logs)/read_back.done
 	python3 scripts/views_broken.py --views $(VIEWS_BUILD) --work $(VIEWS_BUILD)_broken \
 	  | tee $(views_logs)/views_test.log; exit $${PIPESTATUS[0]}
+
+# release 1.1's views, from the ECO stage's database and GDS, into build/eco/views
+.PHONY: eco-views eco-views-test
+eco-views:
+	$(MAKE) --no-print-directory views VIEWS_BUILD=$(eco_build)/views VIEWS_ODB=$(eco_build)/final.odb \
+	  VIEWS_GDS=$(ECO_GDS) VIEWS_STAMP=eco_views
+
+eco-views-test:
+	$(MAKE) --no-print-directory views-test VIEWS_BUILD=$(eco_build)/views VIEWS_ODB=$(eco_build)/final.odb \
+	  VIEWS_GDS=$(ECO_GDS) VIEWS_STAMP=eco_views

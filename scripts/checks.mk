@@ -24,11 +24,13 @@ hold-area: $(DB)
 utilization: $(DB)
 	python3 scripts/utilization.py --db $(DB)
 
-# figures of the integration manual, from a final database folder (FIGURES_DATABASE=... for another build)
+# figures of the integration manual, from a final database folder (FIGURES_DATABASE=... for another build), with
+# the flow's extraction or, given FIGURES_VIEWS, the parasitics of the hand-off views of that database
 FIGURES_DATABASE ?= $(CURDIR)/build/flow
+FIGURES_VIEWS ?=
 
 .PHONY: integration-figures
 
 integration-figures: $(FIGURES_DATABASE)/final.odb
 	python3 scripts/integration_figures.py $(FIGURES_DATABASE) --out $(CURDIR)/build/reports/integration_figures.txt \
-	  --threads $(THREADS)
+	  --threads $(THREADS) $(if $(FIGURES_VIEWS),--views $(FIGURES_VIEWS))

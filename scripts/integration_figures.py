@@ -36,11 +36,22 @@ def number(text, where):
         fail(f"{where}: '{text}' is not a number")
 
 
+# the flow's own extraction of the database, or the hand-off views' extraction of it
+VIEWS_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+
+
+def spef_path(arguments, corner):
+    if arguments.views:
+        return arguments.views / f"scdma_demod_{VIEWS_CORNERS[corner]}.spef"
+    return arguments.database / f"final_{corner}.spef"
+
+
 def measure(arguments, corner):
     work = arguments.out.parent
     report = work / f"integration_figures_{corner}.tsv"
     log = work / f"integration_figures_{corner}.log"
     environment = dict(os.environ, FIGURES_CORNER=corner, FIGURES_DATABASE_DIR=str(arguments.database),
+                       FIGURES_SPEF=str(spef_path(arguments, corner)),
                        FIGURES_FILE=str(report), FIGURES_THREADS=str(arguments.threads),
                        FLOW_SDC=str(arguments.constraints / "func.sdc"), CONSTRAINTS_DIR=str(arguments.constraints))
     script = Path(__file__).with_name("integration_figures.tcl")
@@ -317,14 +328,23 @@ def main():
     parser.add_argument("--constraints", type=Path, default=Path(__file__).resolve().parent.parent / "constraints")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")))
+    parser.add_argument("--views", type=Path, help="folder of the hand-off views, whose SPEF files are read in place "
+                        "of the database folder's final_slow.spef and final_fast.spef")
     arguments = parser.parse_args()
     arguments.database = arguments.database or os.environ.get("FIGURES_DATABASE")
     if not arguments.database:
         fail("no database folder is given")
     arguments.database = Path(arguments.database).resolve()
     for name in DATABASE_FILES:
+        if arguments.views and name.endswith(".spef"):
+            continue
         if not (arguments.database / name).is_file():
             fail(f"{arguments.database / name} is missing")
+    if arguments.views:
+        arguments.views = arguments.views.resolve()
+        for corner in CORNERS:
+            if not spef_path(arguments, corner).is_file():
+                fail(f"{spef_path(arguments, corner)} is missing")
     arguments.constraints = arguments.constraints.resolve()
     if not (arguments.constraints / "func.sdc").is_file():
         fail(f"{arguments.constraints / 'func.sdc'} is missing")

@@ -18,7 +18,8 @@ set libraries [list \
 foreach master $sram_masters {
   lappend libraries $sram_dir/lib/${master}_[dict get $names sram].lib
 }
-set spef $database_dir/final_$corner.spef
+# the flow's extraction in the database folder, or the hand-off views' extraction that the caller names
+set spef $::env(FIGURES_SPEF)
 foreach file [concat [list $database_dir/final.odb $spef $::env(FLOW_SDC)] $libraries] {
   if { ![file readable $file] } {
     error "integration figures: $file is missing"

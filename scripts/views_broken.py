@@ -47,6 +47,13 @@ def drop_spef_net(text):
     raise AssertionError("no net between two cells in the parasitics")
 
 
+def rescale_spef(text):
+    # the fast corner's capacitance taken from the slow corner's instead of from the nominal extraction
+    broken, count = re.subn(r"^\*C_UNIT 1 PF$", "*C_UNIT 0.892857 PF", text, count=1, flags=re.M)
+    assert count == 1, "no '*C_UNIT 1 PF' in the parasitics"
+    return broken
+
+
 # view, how it is broken, and the read-back that must fail
 CASES = [
     ("scdma_demod.gds", truncate_gds, "gds"),
@@ -55,6 +62,7 @@ CASES = [
     ("scdma_demod_shift.sdc", garble_command, "slow_1p08V_125C-shift"),
     ("scdma_demod_func.sdc", misname_port, "fast_1p32V_m40C-func"),
     ("scdma_demod_slow_1p08V_125C.spef", drop_spef_net, "slow_1p08V_125C-capture"),
+    ("scdma_demod_fast_1p32V_m40C.spef", rescale_spef, "spef-scale"),
 ]
 
 

@@ -35,16 +35,13 @@ puts $facts "supplies [lsort $supplies]"
 close $facts
 
 # parasitics
-# one nominal extraction, its capacitance scaled to each corner as the finish stage does; the finish stage's own
-# files describe the database before the ECO
+# one nominal extraction, its capacitance scaled to each corner; adjust_rc scales the extracted values, not the
+# last scaled ones, so each corner's factor is taken from the nominal extraction
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set corner_scale [dict create typ_1p20V_25C 1.0 \
   slow_1p08V_125C [dict get $wire_cap_scale slow] \
   fast_1p32V_m40C [dict get $wire_cap_scale fast]]
-set applied 1.0
 dict for {corner scale} $corner_scale {
-  set factor [expr { $scale / $applied }]
-  adjust_rc -cc_factor $factor -gndc_factor $factor
-  set applied $scale
+  adjust_rc -cc_factor $scale -gndc_factor $scale
   write_spef $views_dir/scdma_demod_$corner.spef
 }
