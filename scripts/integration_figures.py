@@ -10,7 +10,7 @@ from pathlib import Path
 
 CORNERS = ("slow", "fast")
 FIELDS = {"parasitics": 3, "unannotated_count": 3, "unannotated": 4, "port_slack": 5, "clock_pad": 5,
-          "output_pad": 11, "register": 5, "outline": 6, "pad": 6, "scan_flop": 5, "strap": 7}
+          "output_pad": 11, "register": 5, "outline": 6, "pad": 6, "scan_flop": 5, "strap": 7, "tied": 2}
 DATABASE_FILES = ("final.odb", "final_slow.spef", "final_fast.spef", "chains.txt")
 MAC_PORTS = re.compile(r"^(out_data\[\d+\]|out_valid)$")
 PORT_GROUPS = (
@@ -301,6 +301,9 @@ def corner_lines(corner, data):
     lines.append(f"  SRAM clock lead over the gated flops, means: {lead:.3f}")
     scanned = sum(len(classes[key]) for key in ("core_clk", "out_clock_root", "adc_clk", "spi_sclk"))
     lines.append(f"  flops on core_clk gates, adc_clk, spi_sclk and core_clk_div2 together: {scanned}")
+    if data["tied"]:
+        lines.append(f"  registers whose clock pin a tie cell holds (spare flops), left out: {len(data['tied'])}, such "
+                     f"as {plain(data['tied'][0][0])}")
     lines.append("")
 
     lines.append("out_clk and the decisions at the pins, ns, without derates")

@@ -134,6 +134,14 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   set inst [get_cells -of_objects $pin]
   set clocks [join [lsort -unique [lmap clock [get_property $pin clocks] { get_name $clock }]] ,]
   if { $clocks eq "" } {
+    # a register whose clock pin a tie cell holds (a spare flop) has no clock on purpose and is listed apart; any
+    # other register that no clock reaches stops the script
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [expr { $net eq "NULL" ? "NULL" : [$net getFirstOutput] }]
+    if { $driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
+      emit tied [get_full_name $pin]
+      continue
+    }
     error "integration figures: no clock reaches [get_full_name $pin]"
   }
   emit register [get_full_name $inst] [get_property $inst ref_name] $clocks [get_property $pin arrival_max_rise]
