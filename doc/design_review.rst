@@ -186,8 +186,9 @@ of utilization. The second found sound the full compare, the absence of false dr
 most six of eight entries seen in use), slot reuse, the crossing constraints, the four-phase handshake, the 0 or 1
 of a STATUS read, the 18 new flops with their resets and chains, and the unchanged datapath latency. The bench
 cases named here are cases of the patched testbench on the patched RTL, given by what they check. They ran in the
-ECO configuration's sign-off of final-4 (commit 523146e): the bench, 12 runs with test=overflow, passed on the
-patched RTL, and gate-level simulation passed on the ECO's final netlist.
+ECO configuration's sign-off of final-4 (commit 523146e) and again in final-5, release 1.1's run of record (commit
+7728791, a fresh-clone make signoff): the bench, 12 runs with test=overflow, passed on the patched RTL, and
+gate-level simulation passed on the ECO's final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -213,8 +214,8 @@ patched RTL, and gate-level simulation passed on the ECO's final netlist.
        overflow_datapath_reset (each reset alone after an overflow) and overflow_set_wins (a loss on the clearing
        edge); model tests test_lost_sample_abandons_its_interval_at_the_next_adc_sync,
        test_loss_after_a_clear_sets_the_flag_again and test_each_reset_clears_overflow
-     - passed in final-4 (523146e): bench 17 of 17 items on the patched RTL, gate-level 24 of 24 on the ECO's
-       netlist; model tests pass
+     - passed in final-4 (523146e) and final-5 (7728791): bench 17 of 17 items on the patched RTL, gate-level 24
+       of 24 on the ECO's netlist; model tests pass
    * - E2
      - A spare scan flop stood in no chain. A new flop hung on the nearest clock leaf could give that leaf a ninth
        sink, or come under the next group's gate, so that it shifted with the wrong group and a bit was lost at
@@ -225,10 +226,10 @@ patched RTL, and gate-level simulation passed on the ECO's final netlist.
        west of the first group boundary.
      - ``make eco-scan-sim`` (scan shift simulation of all 16 chains on the ECO database) and
        ``make eco-floorplan-check`` (floorplan and scan check on the ECO database)
-     - final-4 (523146e), on the ECO database: make eco-scan-sim passed (0 mismatches in 16 chains of 704 to 722
-       flops, 11,285 flops, the 28 spare flops outside the chains); make eco-floorplan-check passed (shift group
-       shares 25.1%, 25.0%, 25.0%, 25.0%, west to east); the patch stage placed every new register west of x =
-       785.84 um, 100 um inside group 0's easternmost flop
+     - final-4 (523146e) and final-5 (7728791), on the ECO database: make eco-scan-sim passed (0 mismatches in 16
+       chains of 704 to 722 flops, 11,285 flops, the 28 spare flops outside the chains); make eco-floorplan-check
+       passed (shift group shares 25.1%, 25.0%, 25.0%, 25.0%, west to east); the patch stage placed every new
+       register west of x = 785.84 um, 100 um inside group 0's easternmost flop
    * - E3
      - The new paths from the read pointer into ``u_read_sync`` and from the flag into ``u_overflow_sync`` have
        no hold check in func, where the clocks are asynchronous. In shift and capture both ends run on the tester
@@ -238,8 +239,8 @@ patched RTL, and gate-level simulation passed on the ECO's final netlist.
      - The ECO repairs and reports setup and hold in func, bist, shift and capture, times capture on a fresh
        extraction, and places a new buffer where a resize would move a cell of release 1.0.
      - sign-off setup and hold in func, bist, shift and capture at every corner on the ECO database
-     - final-4 (523146e): sign-off slack 78 of 78 items, setup and hold met in func, bist, shift and capture at
-       the slow, typical and fast corners
+     - final-4 (523146e) and final-5 (7728791): sign-off slack 78 of 78 items, setup and hold met in func, bist,
+       shift and capture at the slow, typical and fast corners
    * - E4
      - The plan changed the RTL at the head, so release 1.0 could be rebuilt only from an older commit. That fails
        in a shallow clone and adds a second full build to every trial, and the requirements keep the frozen
@@ -249,9 +250,9 @@ patched RTL, and gate-level simulation passed on the ECO's final netlist.
        patches to a copy, and the ECO configuration has the same limits, a [frozen] table on release 1.0's final
        database and its own goals. Release 1.0's sign-off runs beside the ECO stage.
      - ``make signoff`` in a fresh clone, with both configurations and the lock
-     - final-4: release 1.0 rebuilt in a fresh clone of 68bc4bd and signed off beside the ECO stage (SIGNOFF
-       PASS, 30 checks); the ECO's configuration passed lock. Release 1.1's fresh-clone make signoff has not
-       been run
+     - closed by final-5: make signoff in a fresh clone of 7728791 rebuilt release 1.0, signed it off beside the
+       ECO stage (SIGNOFF PASS, 30 checks), built the ECO from that database and signed it off (SIGNOFF PASS, 31
+       checks, lock among them)
    * - E5
      - A failing overflow test kept as a listed miss fails the bench, gate-level simulation and mutants, so the
        verdict could never be PASS, while a pending row under which nothing fails must be removed. The plan's
@@ -260,7 +261,8 @@ patched RTL, and gate-level simulation passed on the ECO's final netlist.
      - Release 1.1 is done at SIGNOFF PASS with empty pending lists, or at SIGNOFF OPEN with only targets missed
        by three attempts listed and the README saying so.
      - the run of record of release 1.1
-     - open: release 1.1's run of record has not been run
+     - closed by final-5: SIGNOFF PASS for both configurations, both pending lists empty, every own script
+       passed; release-4 passed the release bars
    * - E6
      - With ``adc_sync`` on every interval, one lost sample left the rest of its interval one sample late, so the
        next ``adc_sync`` came before sample 2,047 and the interval was abandoned. The later intervals of the frame
@@ -280,8 +282,8 @@ patched RTL, and gate-level simulation passed on the ECO's final netlist.
        test_lost_sample_in_a_first_interval_misses_the_frame_start; test=overflow, case overflow_fifo_intact (a
        sample lost with the frame start stored and no later ``adc_sync``, after which the interval still decodes
        in full). No bench case checks the words of a frame with a lost sample against the model.
-     - passed in final-4 (523146e): bench 17 of 17 items on the patched RTL, gate-level 24 of 24 on the ECO's
-       netlist; model tests pass; no bench case compares a damaged frame with the model
+     - passed in final-4 (523146e) and final-5 (7728791): bench 17 of 17 items on the patched RTL, gate-level 24
+       of 24 on the ECO's netlist; model tests pass; no bench case compares a damaged frame with the model
    * - E7
      - The interface said that the register file is reset by ``rst_n`` only, while CONTROL[0] and CONTROL[1]
        also clear STATUS[6], so the datapath reset pulse erased the record of losses unseen. It held the bit-6
@@ -298,8 +300,8 @@ patched RTL, and gate-level simulation passed on the ECO's final netlist.
        capture is held in reset and just after its release with ``adc_clk`` stopped), overflow_clear and
        overflow_adc_stop_in_clear (a write of 1 while ``adc_clk`` is stopped) and overflow_read_on_set (a read
        that lands on the set)
-     - passed in final-4 (523146e): bench 17 of 17 items on the patched RTL, gate-level 24 of 24 on the ECO's
-       netlist
+     - passed in final-4 (523146e) and final-5 (7728791): bench 17 of 17 items on the patched RTL, gate-level 24
+       of 24 on the ECO's netlist
    * - E8
      - The plan put the set two to three ``core_clk`` edges after the lost sample and a clear about two
        ``adc_clk`` and two ``core_clk`` periods after the write. The crossing constraint allows 7.512 ns, a whole
@@ -313,7 +315,8 @@ patched RTL, and gate-level simulation passed on the ECO's final netlist.
      - No bench case compares the latency table. The cases of test=overflow step both clocks by whole edges,
        and overflow_set_wins, overflow_pending_set_wins and overflow_adc_stop_in_clear depend on the clearing
        edge being the third ``adc_clk`` edge after the request rises.
-     - the cases named passed in final-4 (523146e); no bench case compares the latency table
+     - the cases named passed in final-4 (523146e) and final-5 (7728791); no bench case compares the latency
+       table
    * - E9
      - A clear erases every loss before its clearing edge, including losses after the host's write, which no
        read then reports. At the specified clocks that window runs 39.4 to 86.4 ns from the write's 24th
@@ -325,8 +328,8 @@ patched RTL, and gate-level simulation passed on the ECO's final netlist.
      - test=overflow, cases overflow_set_wins (losses between a write of 1 and its clearing edge, erased) and
        overflow_clear, overflow_adc_stop_in_clear and overflow_pending_set_wins (losses after a write of 1 and
        before the clearing edge of its pending clear, erased)
-     - passed in final-4 (523146e): bench 17 of 17 items on the patched RTL, gate-level 24 of 24 on the ECO's
-       netlist
+     - passed in final-4 (523146e) and final-5 (7728791): bench 17 of 17 items on the patched RTL, gate-level 24
+       of 24 on the ECO's netlist
    * - E10
      - The spare cells serve no function in this change, and the spare flops are not scanned, which
        contradicted the specification's statement that the divide-by-two register and the phase counter are
@@ -338,9 +341,9 @@ patched RTL, and gate-level simulation passed on the ECO's final netlist.
        later change, and gives the spare table measured on a development run of the ECO stage.
      - ``make eco-scan-sim`` on the ECO database, with the spare flops outside the chains; the spare report of
        the ECO stage
-     - final-4 (523146e): 28 clusters on a 250 um grid, 308 cells with their tie cells, 4,064.3 um2; make
-       eco-scan-sim passed (0 mismatches in 16 chains of 704 to 722 flops, 11,285 flops, the 28 spare flops
-       outside the chains)
+     - final-4 (523146e) and final-5 (7728791): 28 clusters on a 250 um grid, 308 cells with their tie cells,
+       4,064.3 um2; make eco-scan-sim passed (0 mismatches in 16 chains of 704 to 722 flops, 11,285 flops, the 28
+       spare flops outside the chains)
    * - E11
      - The plan's tests left out a reset while ``clear_request`` and ``clear_seen`` are both 1, a write of 1 to
        STATUS[6] in the first core cycle after CONTROL[1] is released while ``adc_clk`` is stopped, ``adc_clk``
@@ -351,5 +354,5 @@ patched RTL, and gate-level simulation passed on the ECO's final netlist.
        release 1.1.
      - test=overflow, cases overflow_reset_in_clear, overflow_clear_after_reset, overflow_adc_stop_in_clear,
        overflow_read_on_set and overflow_pending_set_wins, each of which also runs alone with +test=NAME
-     - passed in final-4 (523146e): bench 17 of 17 items on the patched RTL, gate-level 24 of 24 on the ECO's
-       netlist
+     - passed in final-4 (523146e) and final-5 (7728791): bench 17 of 17 items on the patched RTL, gate-level 24
+       of 24 on the ECO's netlist

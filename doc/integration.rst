@@ -8,14 +8,16 @@ west edge and decisions leave to the MAC on the east edge. The host's SPI port i
 clock, reset and test controls enter on the north edge. The function behind the ports is given in *scdma_demod
 specification*, and the ports, frames and registers in *scdma_demod interface*.
 
-The chip is signed off and released as 1.0. Every figure names its run. Run final-3 is a ``make signoff`` of
-commit de20794 in a fresh clone, which sign-off passed in every check, and its final database is the one handed
-off. Figures marked as measured on final-3 were taken from that database by ``make integration-figures``, as
-described under Clock insertion.
+The chip is signed off and released as 1.0 and as 1.1. Every figure names its run. Run final-3 is a ``make
+signoff`` of commit de20794 in a fresh clone, which sign-off passed in every check, and its final database is the
+one handed off as release 1.0. Run final-5, a ``make signoff`` of commit 7728791 in a fresh clone, rebuilt that
+database byte for byte, built release 1.1's ECO database on it, and passed both releases' sign-off and every own
+check. Figures marked as measured on final-3 or final-5 were taken from those databases by ``make
+integration-figures``, as described under Clock insertion.
 
-Release 1.1 adds a capture overflow flag, STATUS[6], made as a functional ECO on release 1.0's database. Its ECO
-database passed sign-off in run final-4, but release 1.1 is not yet released (its run of record has not been run),
-and every figure below is release 1.0's unless it is marked as release 1.1.
+Release 1.1 adds a capture overflow flag, STATUS[6], made as a functional ECO on release 1.0's database. Every
+figure below is release 1.0's unless it is marked as release 1.1; the release 1.1 figures that differ are given
+at the end of Clock insertion and under Scan in release 1.1.
 
 
 Pad ring
@@ -217,27 +219,27 @@ the tester clock (see Scan). The clock structure is given in *scdma_demod specif
 Clock insertion
 ---------------
 
-The insertion delays below were measured on the final database of run final-3 (commit de20794) by ``make
-integration-figures``, which writes this manual's pad, clock, port, chain and group figures to
+The insertion delays below were measured on release 1.0's final database as run final-5 rebuilt it (commit
+7728791; the same database as final-3's, see *Runs*, final-5) by ``make integration-figures
+FIGURES_VIEWS=build/views``, which writes this manual's pad, clock, port, chain and group figures to
 ``build/reports/integration_figures.txt``. It runs OpenSTA (OpenROAD) once for each corner, with the Liberty of
 that corner (the standard cells as the flow reads them, and the kit's I/O cells and SRAMs), the func constraints,
-propagated clocks and the flow's extraction of the ECO stage, scaled to each corner as sign-off scales it (1.12
-at slow, 0.88 at fast, ``final_slow.spef`` and ``final_fast.spef``). Figures are the rising arrival at the
-register clock pins, from the clock at the pad cell's pad pin, with the 5% derates of the constraints removed.
-The input is driven as the constraints drive it (``sg13g2_buf_4``).
+propagated clocks and the SPEF of the hand-off views: one extraction of the final database, its wire capacitance
+scaled to 1.12 times nominal at the slow corner and 0.88 times at the fast corner, as sign-off scales it. Figures
+are the rising arrival at the register clock pins, from the clock at the pad cell's pad pin, with the 5% derates
+of the constraints removed. The input is driven as the constraints drive it (``sg13g2_buf_4``).
 
-The ECO runs in two sessions, func mode and then capture mode, and the parasitics were extracted between them.
-On final-3 the capture session afterwards upsized one driver, buffered one, added 18 hold buffers and routed 125
-nets again. The drivers that the parasitics leave unannotated are the 31 input ports and the 19 output pads,
-which reach their pins without routed wire, the clock tree's 295 dummy loads, and the 18 hold buffers and the
-buffered driver of the capture session, 364 in all. Nineteen nets are partly annotated. They are the output of
-the capture session's new buffer and the 18 nets that now drive its hold buffers, which leave the input
-registers of ``adc_data[0]`` to ``adc_data[5]``, five capture FIFO entries, bit 0 of the FIFO's Gray write
-pointer and six logic gates. None of them carries a clock or lies on a port path measured here. On final-1 a
-new extraction of the final database after both sessions, the corner SPEF of the hand-off views, moved no timing
-figure of this manual by more than 0.004 ns. That comparison was not repeated on final-3.
+The drivers that the parasitics leave unannotated are the 31 input ports and the 19 output pads, which reach
+their pins without routed wire, and the clock tree's 295 dummy loads, 345 in all; no net is partly annotated.
 
-.. list-table:: Clock insertion, measured on final-3 (ns)
+The flow's own extraction of the final database (``final_fast.spef``, written before the ECO's capture session)
+carries 0.786 times the nominal wire capacitance at the fast corner, not 0.88: ``adjust_rc`` scales the extracted
+values, and the flow scales the fast copy by 0.88 / 1.12 after the slow one. The flow is frozen with release 1.0,
+so that file stays as it is. Earlier editions of this manual took their fast-corner figures from it, and read
+them up to 0.066 ns early (the latest gated flop at 1.599 ns against 1.665 ns) and the MAC hold slack 0.002 ns
+above sign-off's. Every slow-corner figure is the same to within 0.001 ns with either extraction.
+
+.. list-table:: Clock insertion, measured on release 1.0's database of final-5 with the views' SPEF (ns)
    :header-rows: 1
    :widths: 14 42 10 17 17
 
@@ -250,56 +252,66 @@ figure of this manual by more than 0.004 ns. That comparison was not repeated on
      - through the pad cell (pad to core side)
      - 1
      - 0.306
-     - 0.088
+     - 0.092
    * - core_clk
      - divide-by-two register and shift phase counter (raw clock)
      - 3
      - 0.848 to 0.851
-     - 0.333 to 0.334
+     - 0.345 to 0.346
    * - core_clk
      - SRAM clock pins
      - 14
      - 1.972 to 2.159
-     - 0.831 to 0.918
+     - 0.856 to 0.950
    * - core_clk
      - flops behind the group and unit clock gates
      - 10,979
      - 2.789 to 3.598, mean 3.003
-     - 1.165 to 1.599, mean 1.285
+     - 1.188 to 1.665, mean 1.319
    * - core_clk_div2
      - output registers at the east pads (from ``core_clk``)
      - 17
      - 3.168 to 3.187
-     - 1.188 to 1.196
+     - 1.232 to 1.241
    * - adc_clk
      - through the pad cell
      - 1
      - 0.249
-     - 0.077
+     - 0.080
    * - adc_clk
      - input registers at the west pads
      - 22
-     - 1.697 to 1.713
-     - 0.695 to 0.708
+     - 1.698 to 1.713
+     - 0.710 to 0.723
    * - adc_clk
      - every flop on ``adc_clk``
      - 209
-     - 1.388 to 1.714
-     - 0.565 to 0.708
+     - 1.388 to 1.713
+     - 0.577 to 0.723
    * - spi_sclk
      - through the pad cell
      - 1
      - 0.246
-     - 0.078
+     - 0.081
    * - spi_sclk
      - every flop on ``spi_sclk``
      - 62
      - 1.601 to 1.641
-     - 0.665 to 0.680
+     - 0.684 to 0.699
 
-The SRAM clock pins lead the flops by about 0.93 ns at the slow corner (the means of both, final-3), as planned
+The SRAM clock pins lead the flops by about 0.93 ns at the slow corner (the means of both, final-5), as planned
 for the read path. The 11,267 scan flops are the 10,979 on ``core_clk`` gates together with the flops on
 ``adc_clk``, ``spi_sclk`` and ``core_clk_div2``.
+
+Release 1.1 (``make integration-figures`` on final-5's ECO database with its views' SPEF): the 18 new flops put
+10,985 flops behind the ``core_clk`` gates (2.789 to 3.595 ns slow, 1.188 to 1.660 ns fast) and 221 on
+``adc_clk``. The twelve new ``adc_clk`` flops hang on two new clock buffers and are clocked up to 1.971 ns (slow)
+and 0.822 ns (fast), so ``adc_clk``'s flops now span 1.390 to 1.971 ns and 0.578 to 0.822 ns. The input registers
+at the west pads take 1.709 to 1.730 ns (slow) and 0.718 to 0.723 ns (fast); at the ``adc_clk`` inputs the worst
+hold slack falls from +0.851 to +0.840 ns (fast, ``adc_frame``) and the worst setup slack rises from +4.337 to
++4.347 ns (slow). Every other figure of this section and of the next two is within 0.003 ns of release 1.0's,
+apart from the latest gated flop at the fast corner (above). The 28 spare flops, whose clock pins a tie cell holds, are left
+out.
 
 Forwarded out_clk
 -----------------
@@ -309,7 +321,7 @@ edge leaves on ``out_clk``. The data paths carry planned delay so that the data 
 ``out_clk`` at the MAC, which takes them on the next rising edge with 6.8 ns of setup and 1.0 ns of hold into
 10 pF. The data must therefore change between 1.0 ns and 8.224 ns after ``out_clk`` rises at the pins.
 
-.. list-table:: out_clk and the decisions at the pins, final-3 (ns)
+.. list-table:: out_clk and the decisions at the pins, release 1.0's database of final-5 (ns)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -318,10 +330,10 @@ edge leaves on ``out_clk``. The data paths carry planned delay so that the data 
      - fast
    * - ``out_clk`` rising after ``core_clk`` rising at the pins, measured
      - 7.36 to 7.42
-     - 2.89 to 2.91
+     - 2.95 to 2.97
    * - ``out_clk`` high time of its 15.024 ns period, measured
      - 6.47
-     - 6.97
+     - 6.95
    * - ``out_clk`` transition at the pin, rising and falling, measured
      - 3.75 and 3.55
      - 1.73 and 1.61
@@ -330,10 +342,10 @@ edge leaves on ``out_clk``. The data paths carry planned delay so that the data 
      - 1.86 to 2.47
    * - setup slack at the MAC, with 5% derates and 225 ps uncertainty, measured
      - +1.473 (``out_data[14]``)
-     - +5.181 (``out_data[14]``)
+     - +5.175 (``out_data[14]``)
    * - hold slack at the MAC, with 5% derates and 50 ps uncertainty, measured
      - +3.053 (``out_data[2]``)
-     - +0.495 (``out_data[15]``)
+     - +0.493 (``out_data[2]``)
    * - the same slacks from sign-off on final-3
      - setup +1.473, hold +3.053
      - setup +5.175, hold +0.493
@@ -401,7 +413,7 @@ corner. It would give faster edges, but hardly less delay, and the timing at the
 Port timing
 -----------
 
-.. list-table:: Worst slack at the signal pins, measured on final-3 with the func constraints (ns)
+.. list-table:: Worst slack at the signal pins, release 1.0's database of final-5, func constraints (ns)
    :header-rows: 1
    :widths: 22 34 22 22
 
@@ -412,19 +424,19 @@ Port timing
    * - ``adc_data``, ``adc_sync``, ``adc_frame``
      - arrive 1.0 to 5.5 ns after ``adc_clk`` rises
      - +4.337 (``adc_data[17]``)
-     - +0.839 (``adc_frame``)
+     - +0.851 (``adc_frame``)
    * - ``spi_mosi``, ``spi_cs_n``
      - 22 ns of the 50 ns period, 1.0 ns hold
      - +26.056 (``spi_cs_n``)
-     - +0.822 (``spi_mosi``)
+     - +0.824 (``spi_mosi``)
    * - ``spi_miso``
      - 22 ns, 10 pF
      - +18.915
-     - +1.658
+     - +1.715
    * - ``out_data``, ``out_valid``
      - 6.8 ns setup and 1.0 ns hold at the MAC, 10 pF
      - +1.473 (``out_data[14]``)
-     - +0.495 (``out_data[15]``)
+     - +0.493 (``out_data[2]``)
 
 ``rst_n`` is bounded to one core period (7.512 ns) inside the chip in func and bist and to 40 ns in scan, and
 ``test_mode`` and ``test_se`` are static in each mode.
@@ -749,7 +761,7 @@ hold 0 and a pattern generator treats them as constants.
 
    * - figure
      - plan
-     - ECO database, final-4
+     - ECO database, final-4 and final-5 (the same database)
    * - scan flops
      - 11,285
      - 11,285
@@ -764,7 +776,7 @@ hold 0 and a pattern generator treats them as constants.
      - 2,888 (release 1.0: 2,820)
    * - flops outside the chains
      - 3 and one spare flop per cluster (28 on a development run of the ECO stage)
-     - 3 and the 28 spare flops (31 registers, scan simulation of final-4)
+     - 3 and the 28 spare flops (31 registers, scan simulation of final-4 and final-5)
 
 Memory BIST
 -----------
@@ -883,13 +895,19 @@ judged, with no step by hand, and reads each one back in the tool that consumes 
        ``scdma_demod_capture.sdc``
      - OpenSTA
 
-The SPEF files are a new extraction of the final database, scaled to each corner as the flow's own extraction
-is. Each Liberty model was written in a session with only its corner loaded. The models have no arcs for the MAC
-port (``out_clk``, ``out_data``, ``out_valid``), because its outputs launch from clocks defined on internal pins,
-so a system that uses them must time that port from the netlist, the SPEF and the func SDC, as under Forwarded
-out_clk. ``make views-test`` breaks a copy of each kind of view and passes only if every read-back then fails.
-``make views`` ran on final-3's database with every read-back passing, and ``make views-test`` caught all six
-broken views there.
+The SPEF files are a new extraction of the final database, its wire capacitance scaled from nominal to 1.12 times
+at the slow corner and 0.88 times at the fast corner, as sign-off scales it; a read-back sums each corner's
+capacitance and fails unless the ratios are those. Views written before commit 09d8641 carried 0.786 times nominal
+at the fast corner (see Clock insertion), so a fast SPEF or a fast Liberty model from release 1.0's hand-off must
+be written again. Each Liberty model was written in a session with only its corner loaded. The models have no arcs
+for the MAC port (``out_clk``, ``out_data``, ``out_valid``), because its outputs launch from clocks defined on
+internal pins, so a system that uses them must time that port from the netlist, the SPEF and the func SDC, as
+under Forwarded out_clk. ``make views-test`` breaks a copy of each kind of view and passes only if every read-back
+then fails. ``make views`` ran on release 1.0's database of final-5 (the same database as final-3's) with every
+read-back passing (the fast SPEF at 0.8800 and the slow at 1.1200 of the typical corner's capacitance), and ``make
+views-test`` caught all seven broken views there, the seventh a fast SPEF at the old 0.786 scale. ``make
+eco-views`` and ``make eco-views-test`` write and test the same views of release 1.1's ECO database in
+``build/eco/views``.
 
 
 Rules the chip relies on

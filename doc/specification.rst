@@ -1054,7 +1054,8 @@ The ECO stage puts a cluster on each point of a 250 um square grid centred on th
 count at 0.5 to 1% of the logic cells. Release 1.0 has 34,461 logic cells (final-3, counting flops and leaving
 out buffers, delay cells, tie cells, antenna diodes and fill), so the range is 172 to 345 spare cells, or 22 to
 43 clusters. The figures below were measured on a development run of the ECO stage and again on final-4, whose
-ECO stage ran on a rebuild of release 1.0's database (*Runs*, final-4).
+ECO stage ran on a rebuild of release 1.0's database (*Runs*, final-4). Release 1.1's run of record, final-5,
+built an ECO database byte-identical to final-4's, so its figures are final-4's.
 
 .. list-table:: Spare cells
    :header-rows: 1

@@ -1,9 +1,11 @@
 Runs
 ====
 
-``signoff.csv`` holds the main figures of final-3 (rows ``scdma_demod``) and of final-4's ECO database of
-release 1.1 (rows ``scdma_demod_eco``), each as written by ``signoff run --record`` of the figure checks (timing,
-layout and bench), against which later sign-off runs of each configuration compare. Each row below is one run of the flow on the whole chip at the slow corner (1.08 V, 125 C) with 5% derates and
+``signoff.csv`` holds the main figures of release 1.0 (rows ``scdma_demod``) and of release 1.1's ECO database
+(rows ``scdma_demod_eco``), each as written by ``signoff run --record`` of the figure checks (timing, layout and
+bench), against which later sign-off runs of each configuration compare. Both sets were last written from
+final-5's databases, after final-5's own record checks had compared them with the rows of final-3 and final-4,
+and no figure changed. Each row below is one run of the flow on the whole chip at the slow corner (1.08 V, 125 C) with 5% derates and
 225 ps of setup uncertainty, func mode. Placement figures use ideal clocks and placement parasitics. Areas are
 standard cells without fill, with macros and pads left out.
 
@@ -261,3 +263,23 @@ standard cells without fill, with macros and pads left out.
      - clean
      - 1,124,068
      - :doc:`release_3`
+   * - final-5
+     - 7728791, fresh clone, make signoff (release 1.0 and release 1.1's ECO, the run of record)
+     - release 1.0: whole sign-off (SIGNOFF PASS) and own scripts; release 1.1: ECO stage, whole sign-off (SIGNOFF PASS) and own scripts; 3 h 03 min
+     - release 1.0 +0.178, release 1.1 +0.127 (sign-off)
+     - 0
+     - release 1.0 +0.045, release 1.1 +0.045 (fast)
+     - 0
+     - clean
+     - release 1.0 1,117,785, release 1.1 1,124,068
+     - :doc:`final_5`
+   * - release-4
+     - 7728791 (final-5's ECO database of release 1.1)
+     - the record of both configurations renewed, then the release bars on the ECO configuration (SIGNOFF PASS)
+     - +0.127 (sign-off)
+     - 0
+     - +0.045 (fast)
+     - 0
+     - clean
+     - 1,124,068
+     - :doc:`release_4`

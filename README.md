@@ -13,21 +13,28 @@ gates and 28 clusters of spare cells), with full scan in four staggered shift gr
 The design is specified in `doc/specification.rst`, its ports and registers in `doc/interface.rst`, its use on a
 board and tester in `doc/integration.rst`, and the review of its plan in `doc/design_review.rst`. Runs are listed
 in `runs/runs.rst`; `runs/routed.png` is the large picture of the routed chip, and `runs/eco_layout.png` shows
-release 1.1's ECO database from final-4 (`make eco-image`) with the spare cells in green and the other cells that
-the ECO added in yellow.
+release 1.1's ECO database from final-4 (byte-identical in final-5; `make eco-image`) with the spare cells in green
+and the other cells that the ECO added in yellow.
 
 ## Status
 
 | release | what it is | state | commit |
 |---|---|---|---|
 | 1.0 | the chip as specified | **signed off and released** (final-3, `signoff run --release` passed) | 457d8d6, tag `release-1.0` |
-| 1.1 | 1.0 with the capture overflow flag STATUS[6], made as a functional ECO on 1.0's routed database, with spare cells | **not released**: its ECO database passed the ECO configuration's whole sign-off (SIGNOFF PASS, 31 checks), the release bars (release-3) and every own check in final-4, but its run of record has not been run | none yet; final-4's ECO database was built at 523146e |
+| 1.1 | 1.0 with the capture overflow flag STATUS[6], made as a functional ECO on 1.0's routed database, with spare cells | **signed off and released** (final-5, the run of record: `make signoff` in a fresh clone of 7728791 passed both configurations' whole sign-off and every own script; `signoff run --release` passed, release-4) | tag `release-1.1`, the commit that adds final-5's records (its build inputs are 7728791's) |
 
-What is open for release 1.1: its run of record, `make signoff` in a fresh clone of the release commit with an
-empty build folder, has not been run. Run final-4 (runs/final_4.rst) rebuilt release 1.0 that way and signed it
-off, but its ECO part ran three times on the same build folder as two faults were found and mended, so it does
-not show that a fresh checkout builds release 1.1 unaided. Until that run passes, release 1.1's figures below are
-final-4's and release 1.1 is not signed off.
+Release 1.1's run of record is final-5 (runs/final_5.rst): `make signoff` in a fresh clone of commit 7728791 with
+an empty build folder rebuilt release 1.0, signed it off (`SIGNOFF PASS scdma_demod: 30 passed`, `record` 19 of
+19), ran the ECO stage on that database and signed the ECO database off (`SIGNOFF PASS scdma_demod_eco: 31
+passed`, `record` 19 of 19 against final-4's committed rows, `frozen` 5 of 5, `goals` 8 of 8), and every own
+script passed on both databases, in 3 h 03 min. Both pending lists are empty. `signoff run --record` then renewed
+both configurations' rows of `runs/signoff.csv` from the same databases (no figure changed), and `signoff run
+--release` on the ECO configuration passed all 31 checks (runs/release_4.rst). The commit tagged `release-1.1`
+differs from 7728791 only in documents, run records, the hand-off views' scripts and the integration figures'
+script, none of which `make signoff` runs.
+
+Nothing of release 1.1 is open. The margin that the ECO gives away and its weaknesses are listed under Release
+1.1 below.
 
 ## Release 1.0 status
 
@@ -37,10 +44,10 @@ passed; not applicable: frozen, rebuilt, levels, faults`, with an empty `signoff
 passed on the same database. `signoff run --release` on that database then passed all 30 checks under the
 release bars (runs/release_2.rst). The head commit rebuilds the same database: its flow, RTL and constraints equal
 de20794's, release 1.0's sign-off configuration holds the same entries (those that the ECO's configuration shares
-now stand in `signoff/scdma_demod.common.toml`, which both include), and `make signoff` in a fresh clone of 68bc4bd with an empty
-build folder (final-4, runs/final_4.rst) rebuilt it and passed release 1.0's sign-off (30 checks, `record` 19 of
-19 against final-3's figures) and every own script with final-3's figures. Figures in this section name their
-run.
+now stand in `signoff/scdma_demod.common.toml`, which both include), and `make signoff` in fresh clones of 68bc4bd
+(final-4, runs/final_4.rst) and of 7728791 (final-5, runs/final_5.rst) with empty build folders rebuilt it byte
+for byte and passed release 1.0's sign-off (30 checks, `record` 19 of 19 against final-3's figures) and every own
+script with final-3's figures. Figures in this section name their run.
 
 On final-3's database sign-off met setup and hold in func, bist, shift and capture at the slow, typical and fast
 corners, every slew and capacitance limit, the clock checks, the antenna rule, the outline goals, IR drop, DRC
@@ -159,50 +166,54 @@ in release 1.1). It is made the way a change to a released block is made:
   four-state reset, the floorplan and scan check, hold-buffer area, utilization, the clock report on the ECO's
   final extraction and IR drop for both workloads.
 
-Figures of release 1.1 from final-4's ECO database (attempt C, commit 523146e; runs/final_4.rst), against
-release 1.0's from the same run:
+Figures of release 1.1 from final-5, its run of record (commit 7728791, fresh clone; runs/final_5.rst), against
+release 1.0's from the same run. Both databases are byte-identical to final-4's (release 1.0 at 68bc4bd, release
+1.1's attempt C at 523146e), and every figure below equals final-4's.
 
-| target | limit | release 1.1 (final-4, 523146e) | release 1.0 (final-4, 68bc4bd) | check in the run |
+| target | limit | release 1.1 (final-5, 7728791) | release 1.0 (final-5, 7728791) | check in the run |
 |---|---|---|---|---|
-| whole sign-off of the configuration | SIGNOFF PASS | PASS, 31 checks (DRC with the kit's extra rules 3,426 s) | PASS, 30 checks | sign-off, final-4 |
-| release bars | SIGNOFF PASS, nothing open | PASS, 31 checks (release-3) | PASS, 30 checks (release-2, de20794) | signoff --release |
-| frozen: pins, pin order, outline, placement | unchanged, listed exceptions only | unchanged; cells_moved 0, cells_removed 130 (the listed swept gates), cells_resized 0, cells_added 504, nets_rerouted 705 | not applicable | sign-off frozen and goals, final-4 |
-| equivalence with the resynthesized patched RTL | every register and output | next states of 11,289 registers, 19 outputs, 2,668 macro inputs | 11,271 registers | sign-off equiv, final-4 |
-| bench on the patched RTL, with the overflow run | every run passes | 17 of 17 items (12 runs) | 16 of 16 (11 runs) | sign-off bench, final-4 |
-| gate-level simulation on the final netlist | every run passes | 24 of 24 items | 22 of 22 | sign-off gatesim, final-4 |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | sign-off mutants, final-4 |
-| coverage, lines and branches | 90% | 98.76%, 96.93% | 98.74%, 96.66% | sign-off coverage, final-4 |
-| crossings | every one listed and of its scheme | 20 of 20 items, 3 new synchronizers | 17 of 17 | sign-off crossings, final-4 |
-| setup in every mode, all corners | no negative slack | +0.127 ns (func and bist, slow corner, frame buffer 7 write data) | +0.178 ns | sign-off slack, final-4 |
-| hold in every mode, all corners | no negative slack | +0.045 ns (fast corner) | +0.045 ns | sign-off slack, final-4 |
-| slew, capacitance and fanout | none over | none over (the patch's high-fanout nets split behind 61 buffers) | none over | sign-off electrical, final-4 |
-| DRC, LVS, antenna | clean | clean | clean | sign-off, final-4 |
-| static IR drop per rail, full load | at most 1.6% | 0.64% (7.65 mV) at 152.35 mW | 0.64% at 152.82 mW | sign-off ir, final-4 |
-| static IR drop at 1.25x, both workloads, own script | at most 2% | full 0.77%, shift 0.21% | 0.77%, 0.21% | ir-full and ir-shift on the ECO database, final-4 |
-| scan shift through every chain | 0 mismatches, no macro clocked | 0 mismatches in 135,420 bits, 16 chains of 704 to 722 flops | 704 to 705 flops | eco-scan-sim, final-4 |
-| chain lengths | within 5% | 704 to 722 (2.6%) | 704 to 705 | eco-scan-sim and eco-floorplan-check, final-4 |
-| shift group share of scan flops | at most 30% | 25.1%, 25.0%, 25.0%, 25.0% | 25.0% each | eco-floorplan-check, final-4 |
-| memory BIST on the final netlist | passes, catches a fault | passes; stuck-at-1 in macro 10 flagged alone | the same | eco-mbist-sim, final-4 |
-| control outputs known after reset | never unknown | known in 1,524 samples | the same | eco-xcheck, final-4 |
-| hold buffers | under 10% of cell area | 1.41% (972) | 1.41% (967) | eco-hold-area, final-4 |
-| core utilization | 53% +/- 2 points | 52.02% | 51.86% | eco-utilization, final-4 |
-| clock slew at registers, typical corner | at most 150 ps | 119.4 ps | 119.4 ps | sign-off clocks, final-4 |
-| spare cells | 0.5 to 1% of the logic cells | 224 in 28 clusters on a 250 um grid (0.65%), with 84 tie cells, 4,064.3 um2 | none | patch stage, final-4 |
+| whole sign-off of the configuration | SIGNOFF PASS | PASS, 31 checks (DRC with the kit's extra rules 3,476 s) | PASS, 30 checks (DRC 4,189 s) | sign-off, final-5 |
+| release bars | SIGNOFF PASS, nothing open | PASS, 31 checks (release-4) | PASS, 30 checks (release-2, de20794) | signoff --release |
+| frozen: pins, pin order, outline, placement | unchanged, listed exceptions only | unchanged; cells_moved 0, cells_removed 130 (the listed swept gates), cells_resized 0, cells_added 504, nets_rerouted 705 | not applicable | sign-off frozen and goals, final-5 |
+| equivalence with the resynthesized patched RTL | every register and output | next states of 11,289 registers, 19 outputs, 2,668 macro inputs | 11,271 registers | sign-off equiv, final-5 |
+| bench on the patched RTL, with the overflow run | every run passes | 17 of 17 items (12 runs) | 16 of 16 (11 runs) | sign-off bench, final-5 |
+| gate-level simulation on the final netlist | every run passes | 24 of 24 items | 22 of 22 | sign-off gatesim, final-5 |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | sign-off mutants, final-5 |
+| coverage, lines and branches | 90% | 98.76%, 96.93% | 98.74%, 96.66% | sign-off coverage, final-5 |
+| crossings | every one listed and of its scheme | 20 of 20 items, 3 new synchronizers | 17 of 17 | sign-off crossings, final-5 |
+| setup in every mode, all corners | no negative slack | +0.127 ns (func and bist, slow corner, frame buffer 7 write data) | +0.178 ns | sign-off slack, final-5 |
+| hold in every mode, all corners | no negative slack | +0.045 ns (fast corner) | +0.045 ns | sign-off slack, final-5 |
+| slew, capacitance and fanout | none over | none over (the patch's high-fanout nets split behind 61 buffers) | none over | sign-off electrical, final-5 |
+| DRC, LVS, antenna | clean | clean | clean | sign-off, final-5 |
+| static IR drop per rail, full load | at most 1.6% | 0.64% (7.65 mV) at 152.35 mW | 0.64% at 152.82 mW | sign-off ir, final-5 |
+| static IR drop at 1.25x, both workloads, own script | at most 2% | full 0.77%, shift 0.21% | 0.77%, 0.21% | ir-full and ir-shift on the ECO database, final-5 |
+| scan shift through every chain | 0 mismatches, no macro clocked | 0 mismatches in 135,420 bits, 16 chains of 704 to 722 flops | 704 to 705 flops | eco-scan-sim, final-5 |
+| chain lengths | within 5% | 704 to 722 (2.6%) | 704 to 705 | eco-scan-sim and eco-floorplan-check, final-5 |
+| shift group share of scan flops | at most 30% | 25.1%, 25.0%, 25.0%, 25.0% | 25.0% each | eco-floorplan-check, final-5 |
+| memory BIST on the final netlist | passes, catches a fault | passes; stuck-at-1 in macro 10 flagged alone | the same | eco-mbist-sim, final-5 |
+| control outputs known after reset | never unknown | known in 1,524 samples | the same | eco-xcheck, final-5 |
+| hold buffers | under 10% of cell area | 1.41% (972) | 1.41% (967) | eco-hold-area, final-5 |
+| core utilization | 53% +/- 2 points | 52.02% | 51.86% | eco-utilization, final-5 |
+| clock slew at registers, typical corner | at most 150 ps | 119.4 ps | 119.4 ps | sign-off clocks, final-5 |
+| spare cells | 0.5 to 1% of the logic cells | 224 in 28 clusters on a 250 um grid (0.65%), with 84 tie cells, 4,064.3 um2 | none | patch stage, final-5 |
 
-The clock report on the ECO's final extraction (`make eco-clock-report`, commit e2185e7, on final-4's ECO
-database) gives core_clk register arrivals of 3.047 to 3.853 ns at the slow corner (release 1.0: 3.046 to 3.864)
-and leaves out the 28 spare flops, whose clock pins are tied.
+The clock report on the ECO's final extraction (`make eco-clock-report`, final-5) gives core_clk register
+arrivals of 3.047 to 3.853 ns at the slow corner (release 1.0: 3.046 to 3.864) and leaves out the 28 spare flops,
+whose clock pins are tied. The 597 drivers that its extraction leaves unannotated are the tree's 295 dummy loads,
+the 252 outputs of the spare cells (nine in each of 28 clusters), which drive no net, and the 31 input ports and
+19 output pads, which reach their pins over the bond wire.
 
-Both releases' worst slack by mode and corner is in runs/final_4.rst. The ECO gives away margin in three places
-by more than 10 ps, each named there with its cause: setup in func and bist at the slow corner, +0.178 to
-+0.127 ns (-51 ps) and at the typical corner -37 ps, on the write data bit 23 of frame buffer 7, whose first net
-the incremental routing rerouted (122.6 to 132.8 fF at a `sg13g2_buf_1`); and hold in capture at the slow corner,
-+0.199 to +0.180 ns, on `adc_frame` into `pad_frame`, whose `adc_clk` leaf is 36 ps later under the load of the
-two new clock buffers. The stage does not move or resize released cells, and no buffer on those nets was tried.
+Both releases' worst slack by mode and corner is in runs/final_5.rst (and, with the same figures, in
+runs/final_4.rst). The ECO gives away margin in three places by more than 10 ps, each named there with its cause:
+setup in func and bist at the slow corner, +0.178 to +0.127 ns (-51 ps) and at the typical corner -37 ps, on the
+write data bit 23 of frame buffer 7, whose first net the incremental routing rerouted (122.6 to 132.8 fF at a
+`sg13g2_buf_1`); and hold in capture at the slow corner, +0.199 to +0.180 ns, on `adc_frame` into `pad_frame`,
+whose `adc_clk` leaf is 36 ps later under the load of the two new clock buffers. The stage does not move or resize
+released cells, and no buffer on those nets was tried.
 
 Weaknesses of release 1.1's ECO, not failing items:
 
-- The incremental routing reroutes released nets beside new cells (705 nets rerouted in all, final-4 at 523146e),
+- The incremental routing reroutes released nets beside new cells (705 nets rerouted in all, final-5),
   which is where the margin above went; the stage neither limits that nor repairs a released net it made slower.
 - The fanout limit is met at the repair stage, by splitting the patch's nets behind new buffers, rather than at
   its cause: `eco/patch.py` copies a cone through the resynthesized netlist's buffer trees and gives the copied
@@ -211,14 +222,24 @@ Weaknesses of release 1.1's ECO, not failing items:
   16,384 random vectors, not by proof. Sign-off's equivalence check proves the patched database against the
   resynthesized netlist afterwards; it caught attempt A's undriven net, after which the patch stage checks that
   every net of the patch has one driver.
-- The ECO stage ran only as final-4's attempts on a reused build folder; a fresh-clone `make signoff` of one
-  commit through the ECO has not been run (section Status).
+- The flow's extraction (`flow/extract.tcl`, frozen with release 1.0 and run again by the ECO stage) writes its
+  fast-corner SPEF with 0.786 times the nominal wire capacitance instead of sign-off's 0.88: `adjust_rc` scales
+  the extracted values, and the script divides the fast factor by the slow one. The flow's and the ECO's hold
+  repair at the fast corner therefore saw 7 ps more hold slack than sign-off does (the ECO's own timing reads
+  +0.052 ns, and reads sign-off's +0.045 ns when given sign-off's fast SPEF; final-5), and the fast columns of
+  the clock reports read the same file. Sign-off extracts for itself, so its verdicts stand. The script is left
+  as it is, since mending it changes release 1.0's database; a later release's flow should take each corner's
+  factor from the nominal extraction, as the hand-off views now do (commit 09d8641).
 
 ## Clock tree
 
 The project's clock report on final-3's database (`make clock-report`, on the extraction of the routed database
 before its ECO, 44 nets changed since and none in a clock network; arrivals in ns from the clock pad, midway
-between early and late, without derates):
+between early and late, without derates; final-4 and final-5 gave the same figures). Its fast column reads the
+flow's fast extraction, which carries 0.786 times the nominal wire capacitance instead of sign-off's 0.88 (see
+the weaknesses of release 1.1), so its fast arrivals are early: with the hand-off views' extraction the
+integration figures put the latest gated flop at 1.665 ns against 1.599 ns (*scdma_demod integration*, section
+Clock insertion).
 
 | figure | slow corner | fast corner |
 |---|---|---|
@@ -255,19 +276,29 @@ DRC rules, which the release run leaves out at this size, ran and passed in fina
 | LEF abstract: outline, pins by side, obstructions on every routing layer | `scdma_demod.lef` | OpenROAD with the kit's LEFs and the netlist |
 | Liberty models, func mode | `scdma_demod_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.lib` | OpenSTA with the netlist, each mode's SDC and the corner's SPEF |
 | netlist, without and with supply pins | `scdma_demod.v`, `scdma_demod_supplies.v` | OpenROAD |
-| SPEF at each corner | `scdma_demod_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.spef` | OpenSTA |
+| SPEF at each corner | `scdma_demod_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.spef` | OpenSTA; each corner's total wire capacitance against the typical corner's (1.12 and 0.88) |
 | SDC of each mode as the final timing reads it | `scdma_demod_{func,bist,shift,capture}.sdc` | OpenSTA |
 
-Each Liberty model is written in a session of its own with only its corner loaded. `make views-test` breaks a
-copy of each kind of view (a truncated GDS and Liberty, a LEF pin dropped, a garbled SDC command, a misnamed port,
-a net dropped from a SPEF) and passes only if every read-back fails; on final-3's database it caught all six
-(`PASS 6 of 6 broken views fail their read-back`). `make views` ran on final-3's database with every read-back
-passing (abstract of 54 pins, west 27, east 22, south 10, north 11, obstructions on Metal1 to TopMetal2; GDS of
-2,455.20 by 3,020.22 um; netlist of 168,315 instances), and the fast model's delays are the fast corner's
-(`spi_miso` rising from 2.46 ns, against 6.47 ns in the slow model).
+Each Liberty model is written in a session of its own with only its corner loaded. The SPEF files come from one
+extraction of the final database, each corner's capacitance scaled from the nominal values. Until commit 09d8641
+the fast SPEF was scaled from the slow one's factor and carried 0.786 times nominal instead of 0.88, as the
+flow's own extraction does (see the weaknesses of release 1.1), so release 1.0's fast SPEF and fast Liberty model,
+as written at its tag, are wrong and must be written again from the head. `make views-test` breaks a copy of each
+kind of view (a truncated GDS and Liberty, a LEF pin dropped, a garbled SDC command, a misnamed port, a net dropped
+from a SPEF, a fast SPEF at the old 0.786 scale) and passes only if every read-back fails.
+
+On final-5's database of release 1.0, `make views` passed every read-back (abstract of 54 pins, west 27, east 22,
+south 10, north 11, obstructions on Metal1 to TopMetal2; GDS of 2,455.20 by 3,020.22 um; netlist of 168,315
+instances; SPEF at 1.1200 and 0.8800 of the typical corner's 497.2 pF), `make views-test` caught all seven broken
+views, and the fast model's `spi_miso` rises from 2.53 ns (2.46 ns with the old scale), against 6.47 ns in the
+slow model. `make eco-views` and `make eco-views-test` do the same for release 1.1's ECO database, into
+`build/eco/views`; on final-5's ECO database every read-back passed (168,283 instances, SPEF at 1.1200 and 0.8800
+of 500.5 pF) and all seven broken views were caught.
 
 `make integration-figures` measures the integration manual's figures (pads, clock insertion, forwarded clock,
-pin slacks, scan enable tree) on the final database, one corner per OpenSTA session.
+pin slacks, scan enable tree) on the final database, one corner per OpenSTA session; with `FIGURES_VIEWS` it reads
+the hand-off views' SPEF instead of the flow's extraction, as the manual's figures now do. Registers whose clock
+pin a tie cell holds (the spare flops of release 1.1) are counted apart.
 
 ## Tools
 
@@ -292,6 +323,8 @@ HOME in 604 s (`ci: 6 passed, 0 failed`).
 and detailed routing, finish, ECO and GDS; then runs release 1.0's `signoff run signoff/scdma_demod.toml` and its
 own checks (scan shift, memory BIST, four-state reset, hold-buffer area, utilization, clock report and both IR
 workloads) beside the ECO stage of release 1.1 and the ECO's `signoff run signoff/scdma_demod_eco.toml`, and
-ends with the own checks on the ECO database. Release 1.0's `make signoff` alone took 4 h 05 min on this
-15-core machine, of which the DRC check took 4,960 s (rebuild-1, a fresh clone of 770af4d; runs/rebuild_1.rst),
-not the two and a half hours that this README gave before.
+ends with the own checks on the ECO database. The whole of it took 3 h 03 min on this 15-core machine from an
+empty build folder (final-5, a fresh clone of 7728791; runs/final_5.rst): 72 min for release 1.0's flow, 39 min
+for the ECO stage beside release 1.0's sign-off, about an hour for the ECO's sign-off (DRC 3,476 s) and 14 min for
+the ECO's own checks. Release 1.0's `make signoff` alone, at 770af4d before the ECO was added, took 4 h 05 min
+with its DRC check at 4,960 s (rebuild-1, runs/rebuild_1.rst); the same check took 4,189 s in final-5.
