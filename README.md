@@ -21,7 +21,7 @@ and the other cells that the ECO added in yellow.
 | release | what it is | state | commit |
 |---|---|---|---|
 | 1.0 | the chip as specified | **signed off and released** (final-3, `signoff run --release` passed) | 457d8d6, tag `release-1.0` |
-| 1.1 | 1.0 with the capture overflow flag STATUS[6], made as a functional ECO on 1.0's routed database, with spare cells | **signed off and released** (final-5, the run of record: `make signoff` in a fresh clone of 7728791 passed both configurations' whole sign-off and every own script; `signoff run --release` passed, release-4) | tag `release-1.1`, the commit that adds final-5's records (its build inputs are 7728791's) |
+| 1.1 | 1.0 with the capture overflow flag STATUS[6], made as a functional ECO on 1.0's routed database, with spare cells | **signed off and released** (final-5, the run of record: `make signoff` in a fresh clone of 7728791 passed both configurations' whole sign-off and every own script; `signoff run --release` passed, release-4) | 2299ba1, tag `release-1.1` (its build inputs are those of 7728791, which final-5 built) |
 
 Release 1.1's run of record is final-5 (runs/final_5.rst): `make signoff` in a fresh clone of commit 7728791 with
 an empty build folder rebuilt release 1.0, signed it off (`SIGNOFF PASS scdma_demod: 30 passed`, `record` 19 of
@@ -29,12 +29,14 @@ an empty build folder rebuilt release 1.0, signed it off (`SIGNOFF PASS scdma_de
 passed`, `record` 19 of 19 against final-4's committed rows, `frozen` 5 of 5, `goals` 8 of 8), and every own
 script passed on both databases, in 3 h 03 min. Both pending lists are empty. `signoff run --record` then renewed
 both configurations' rows of `runs/signoff.csv` from the same databases (no figure changed), and `signoff run
---release` on the ECO configuration passed all 31 checks (runs/release_4.rst). The commit tagged `release-1.1`
-differs from 7728791 only in documents, run records, the hand-off views' scripts and the integration figures'
-script, none of which `make signoff` runs.
+--release` on the ECO configuration passed all 31 checks (runs/release_4.rst). Release 1.1 is commit 2299ba1
+(tag `release-1.1`), which differs from 7728791 only in documents, run records, the hand-off views' scripts and
+the integration figures' script, none of which `make signoff` runs.
 
-Nothing of release 1.1 is open. The margin that the ECO gives away and its weaknesses are listed under Release
-1.1 below.
+Nothing of release 1.1's sign-off is open. The margin that the ECO gives away and its weaknesses are listed under
+Release 1.1 below. Found after release 1.0 was handed off: its hand-off views' fast SPEF and fast Liberty model
+carried 0.786 times the nominal wire capacitance instead of 0.88; the views that the head writes for either
+release are right (section Hand-off views).
 
 ## Release 1.0 status
 
@@ -316,8 +318,8 @@ It installs pytest, runs the model tests, `signoff run --only lock,design,bench,
 configuration, `signoff run --only lock,design,bench` on the ECO configuration of release 1.1 (the bench on the
 patched copy of the RTL and bench), synthesis, the floorplan with pads, macros and power grid, scan flop swap,
 global placement, shift group assignment and chain stitching, detailed placement, the floorplan and scan check,
-and `signoff run --early` on the placed database. It passed in a fresh clone of commit b535c78 with an empty
-HOME in 604 s (`ci: 6 passed, 0 failed`).
+and `signoff run --early` on the placed database. It passed in a fresh clone of commit 2299ba1 (release 1.1) with
+an empty HOME in 584 s (`ci: 6 passed, 0 failed`).
 
 `make signoff` rebuilds release 1.0 from a clean checkout through the clock tree, repair in every mode, global
 and detailed routing, finish, ECO and GDS; then runs release 1.0's `signoff run signoff/scdma_demod.toml` and its
