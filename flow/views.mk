@@ -95,11 +95,9 @@ views-test: $(views_logs)/read_back.done
 	  | tee $(views_logs)/views_test.log; exit $${PIPESTATUS[0]}
 
 # release 1.1's views, from the ECO stage's database and GDS, into build/eco/views
-.PHONY: eco-views eco-views-test
-eco-views:
-	$(MAKE) --no-print-directory views VIEWS_BUILD=$(eco_build)/views VIEWS_ODB=$(eco_build)/final.odb \
-	  VIEWS_GDS=$(ECO_GDS) VIEWS_STAMP=eco_views
+eco_views_args = VIEWS_BUILD=$(eco_build)/views VIEWS_ODB=$(eco_build)/final.odb VIEWS_GDS=$(ECO_GDS) \
+  VIEWS_STAMP=eco_views
 
-eco-views-test:
-	$(MAKE) --no-print-directory views-test VIEWS_BUILD=$(eco_build)/views VIEWS_ODB=$(eco_build)/final.odb \
-	  VIEWS_GDS=$(ECO_GDS) VIEWS_STAMP=eco_views
+.PHONY: eco-views eco-views-test
+eco-views eco-views-test: eco-%:
+	$(MAKE) --no-print-directory $* $(eco_views_args)
