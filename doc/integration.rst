@@ -496,8 +496,9 @@ interface*, section SPI frames.
    * - ``spi_sclk`` frequency
      - at most 20 MHz
      - The ports are timed at a 50 ns period with 22 ns budgets. The read holding register crosses into the
-       transmit shifter without a synchronizer. The core loads it a few core cycles after the eighth rising edge,
-       and the shifter takes it on the sixteenth, eight turnaround clocks (400 ns at 20 MHz) later.
+       transmit shifter without a synchronizer. The core loads it shortly after the eighth rising edge
+       (*scdma_demod interface*, section SPI frames), and the shifter takes it on the sixteenth, eight
+       turnaround clocks (400 ns at 20 MHz) later.
    * - ``spi_cs_n`` while ``rst_n`` rises
      - high
      - The shifter and the frame registers leave reset while ``spi_sclk`` is idle only if no frame is open.
@@ -514,9 +515,9 @@ interface*, section SPI frames.
      - after the last word of any interval in decode
      - Capture restarts at frame-buffer half 0.
 
-Every register is 16 bits, reset by ``rst_n`` only. A read returns the register as the core copies it a few core
-cycles after the eighth rising ``spi_sclk`` edge of the frame. The meaning of each bit and the access rules are
-given in *scdma_demod interface*, section Registers.
+Every register is 16 bits, reset by ``rst_n`` only. A read returns the register as the core copies it, at the
+time given in *scdma_demod interface*, section SPI frames. The meaning of each bit and the access rules are given
+in *scdma_demod interface*, section Registers.
 
 .. list-table:: Registers and what a read returns
    :header-rows: 1

@@ -175,8 +175,9 @@ interval, sample n (0 to 2,047) belongs to chip ``n[10:4]`` of channel ``n[3:1]`
      - late, the last chip of the interval
 
 An interval that is cut short by ``adc_sync`` is abandoned and produces nothing. After sample 2,047 the next
-interval follows without ``adc_sync`` if the tuner does not send one. After any reset the chip ignores samples
-until one with ``adc_sync`` and ``adc_frame``.
+interval follows without ``adc_sync`` if the tuner does not send one. An interval is handed over only once
+``adc_clk`` has given one more rising edge after its sample 2,047. After any reset the chip ignores samples until
+one with ``adc_sync`` and ``adc_frame``.
 
 
 Output words
@@ -204,7 +205,7 @@ value. Words leave at most once per ``out_clk`` cycle.
 
 Within an interval, words leave in the order of channels 0 to 7 and, within a channel, transform outputs w = 0
 to 127, which carry physical codes CODE_OF_HADAMARD[w]. An unallocated code leaves no word. The last word of a
-fully allocated interval leaves about 16.6 us after that interval's last sample, and at most 20 us after it.
+fully allocated interval leaves about 17.6 us after that interval's last sample, and at most 20 us after it.
 
 
 BIST result
@@ -293,8 +294,9 @@ a rising edge so that the host samples it on the next rising edge. Every frame b
 
 A write takes effect in the core at most eight core cycles after the 24th rising edge. The clear of STATUS[6] is
 the one exception, because it crosses to ``adc_clk`` and back (section Capture overflow). A read returns the
-register as the core copies it, a few core cycles after the eighth rising edge. A frame cut short by ``spi_cs_n``
-rising before its last bit has no effect, and clocks after the last bit are ignored.
+register as the core copies it on the third to fifth rising ``core_clk`` edge after the eighth rising ``spi_sclk``
+edge. A frame cut short by ``spi_cs_n`` rising before its last bit has no effect, and clocks after the last bit are
+ignored.
 
 
 Registers
@@ -364,8 +366,9 @@ An access runs from the write that starts it until it is done, and STATUS[1] is 
 * Map writes and fills always go to the next bank. A map read goes to the current bank when ACCESS_ADDRESS[9] is
   1 and to the next bank otherwise. A read loads DATA0 (map) or DATA0 to DATA3 (state), then sets ready.
 * Starting any access clears ready.
-* A map write or fill while commit is pending is refused. Nothing is written, the access error is set and
-  MAP_WRITE does not increment the address. ACCESS_ADDRESS[8:0] wraps from 511 to 0 and bit 9 is kept.
+* A map write or fill while commit is pending is refused. It clears ready, and MAP_WRITE still loads DATA0, but
+  nothing is written to the map, the access error is set and MAP_WRITE does not increment the address.
+  ACCESS_ADDRESS[8:0] wraps from 511 to 0 and bit 9 is kept.
 * While an access is busy, writes to 0x05 to 0x0C are ignored and set the access error. Writes to 0x01 to
   0x04 are taken.
 * The access error stays set until the host writes 1 to STATUS[3].
@@ -503,7 +506,9 @@ Where requests meet
      - No conflict. Lookups use the current bank and host writes the next. The access completes within a few core
        cycles.
    * - Host current-bank map read during a decode
-     - Waits until the datapath is not busy, then reads the current bank as it is then.
+     - Waits for the first cycle in which no interval is queued or in decode and no frame-end update or clear is
+       pending, then reads the current bank as it is then. An interval is in decode until 32 cycles after its
+       last decision.
    * - Map write or fill while commit is pending, including in the cycle in which a frame start clears it
      - Refused. Nothing is written and the access error is set.
    * - COMMIT written in the cycle of a frame start that swaps banks
@@ -575,14 +580,16 @@ Resets in mid-traffic
        Registers, bank select and commit return to their reset values, and STATUS[6] to 0. SRAM contents are kept,
        except that a map or state fill cut by the reset leaves some entries old and some new.
      - The core leaves reset within three rising core_clk edges after rst_n rises, and capture within three
-       rising adc_clk edges. A sample with adc_sync and adc_frame on the fourth rising adc_clk edge after rst_n
-       rises, or later, starts the first interval. An SPI frame that begins at least 50 ns after rst_n rises,
-       with spi_cs_n high until then, is taken.
+       rising adc_clk edges. out_clk first rises on the third or fourth rising core_clk edge after rst_n rises.
+       A sample with adc_sync and adc_frame on the fourth rising adc_clk edge after rst_n rises, or later,
+       starts the first interval. An SPI frame that begins at least 50 ns after rst_n rises, with spi_cs_n high
+       until then, is taken.
    * - datapath (CONTROL[0])
      - The interval in decode is abandoned. Words already sent are a prefix of that interval's words, the rest
        are lost, and out_valid stays low while the reset is held. Capture is reset with it. The maps, commit,
-       banks, registers and state contents are kept. The hop seed in use returns to 0. An accumulator update or
-       frame-end update in flight is lost. The accumulators are cleared right after the reset is released, and a
+       banks, registers and state contents are kept. The hop seed in use returns to 0. An accumulator update in
+       flight is lost. A frame-end update in flight stops, and the modems that it has written, from modem 0
+       upwards, keep their new word 0. The accumulators are cleared right after the reset is released, and a
        host state access that is already waiting then goes first. STATUS[6] and any clear of it are cleared.
      - The reset is released in the core at most eight core cycles after the last bit of the CONTROL write. A
        sample with adc_sync and adc_frame on the fourth rising adc_clk edge after that release, or later, starts

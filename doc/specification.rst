@@ -38,7 +38,7 @@ the 3,328 core cycles.
      - Eight 256x48 SRAMs, one per channel, each holding two intervals. Writes have priority over reads.
    * - despread_pipe
      - core_clk
-     - Streaming 128-point fast Walsh-Hadamard transform, one or two instances (DESPREAD_PIPES).
+     - Streaming 128-point fast Walsh-Hadamard transform, one or two instances (DESPREAD_PIPES), one in the chip.
    * - despread_ctrl
      - core_clk
      - Interval schedule, pacing under output credit, flush, hop removal to logical codes, frame bookkeeping.
@@ -99,7 +99,8 @@ Capture keeps the sample index and applies these rules:
 * After sample 2,047 the index wraps, so the next sample starts an interval even without ``adc_sync``. Such an
   interval never starts a frame.
 * An interval's number within its frame is 0 when it starts with ``adc_frame``, and otherwise one more than the
-  number of the last interval handed over (eight bits, wrapping). An abandoned interval uses up no number.
+  number of the last interval handed over (eight bits, wrapping), or 0 when none has been handed over since the
+  last reset of capture. An abandoned interval uses up no number.
 
 The FIFO from ``adc_clk`` to ``core_clk`` holds eight entries of 22 bits (sample, sync, frame) with Gray-coded
 pointers, each synchronized by ``sync_2ff``. Capture writes one 42-bit frame-buffer word per chip once the
@@ -136,8 +137,8 @@ give 18-bit outputs. I and Q are transformed separately.
 
 ``despread_pipe`` is a single-path delay-feedback transform of seven radix-2 stages with delays 64 down to 1,
 an input register and an output register per stage. Its clock is gated by the advance enable, so every clock
-edge is an advance. With two pipes (DESPREAD_PIPES = 2, the planned build) pipe 0 transforms the on-time values
-and pipe 1 the difference values of the same chip on the same advance. With one pipe the two transforms are
+edge is an advance. With two pipes (DESPREAD_PIPES = 2) pipe 0 transforms the on-time values and pipe 1 the
+difference values of the same chip on the same advance. With one pipe, as in the chip, the two transforms are
 interleaved sample by sample with doubled delay lines, the on-time value sign-extended to 11 bits on even slots
 and the difference value on odd slots. The pipe latency is ``INTERLEAVE * 127 + 7`` advances. If input slot j of a
 block (``j = INTERLEAVE * s + t``, t = 0 for on-time and 1 for difference) enters on advance ``a0 + j``, the
@@ -372,10 +373,11 @@ The fixed steps are design targets that the RTL must not exceed.
    * - bound
      - 2,662 (20 us)
 
-With one pipe the fill is 261 advances and the total is 2,342 cycles (17.59 us). An accumulator clear at a frame
-start that follows an abandoned frame adds about 290 cycles to that interval. Read slips and the phase of the divided clock add a few cycles, so
-the expected figure is about 2,220 cycles. The testbench measures the figure at the output port and holds it to
-19,990 ns, which leaves 10 ns for the input and output pads.
+With one pipe, as in the chip, the fill is 261 advances and the total is 2,342 cycles (17.59 us). An accumulator
+clear at a frame start that follows an abandoned frame adds about 290 cycles to that interval. Read slips and the
+phase of the divided clock move the figure by a few cycles, so the expected figure for the chip is about 2,342
+cycles, and about 2,220 cycles with two pipes. The testbench measures the figure at the output port and holds it
+to 19,990 ns, which leaves 10 ns for the input and output pads.
 
 Throughput is set by the output port at one word every two core cycles. The first and last words of a fully
 allocated interval leave 2,046 cycles apart, against the 3,328 cycles of an interval. The decisions of one
@@ -545,7 +547,8 @@ reset.
 A reset of one domain alone has these effects:
 
 * ``rst_n`` resets the whole chip. SRAM contents are kept. ``out_clk`` stops low and ``out_valid`` is low until
-  the core leaves reset, within three ``core_clk`` edges after ``rst_n`` rises.
+  the core leaves reset, within three ``core_clk`` edges after ``rst_n`` rises. ``out_clk`` first rises on the
+  third or fourth rising ``core_clk`` edge after ``rst_n`` rises.
 * The datapath reset abandons the interval in decode, empties the output FIFO and clears the hop seed in use.
   The accumulators are cleared right after its release, while capture waits for a frame start. It also resets
   capture. The register
