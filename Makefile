@@ -4,7 +4,7 @@ CONFIG := signoff/$(DESIGN).toml
 THREADS ?= 8
 export THREADS
 
-.PHONY: all ci model-test bench function-checks early floorplan-check signoff clean
+.PHONY: all ci model-test bench function-checks early floorplan-check signoff signoff-releases clean
 
 all: place
 
@@ -41,21 +41,31 @@ include scripts/ir.mk
 include flow/views.mk
 include eco/eco.mk
 include eco_metal/metal.mk
+include eco_fix/fix.mk
 
 early: $(PLACED_ODB)
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j $(THREADS)
 
-ci: model-test function-checks eco-bench metal-bench global-place early floorplan-check
+ci: model-test function-checks eco-bench metal-bench fix-bench global-place early floorplan-check
 
-# the whole chip from a clean checkout to GDS, then the sign-off command and the own checks. Release 1.0 is signed
-# off beside release 1.1's ECO stage, release 1.1 beside release 1.2's metal ECO stage, and release 1.2 last, whose
-# database then gets the own checks. Release 1.2's sign-off waits for release 1.0's to end, because three sign-offs
-# side by side ran out of the machine's memory.
-# Each step runs even when an earlier one fails, and the target fails if any did.
+# the chip from a clean checkout to release 1.3's GDS, through the frozen flow and the three ECO stages, then the
+# sign-off command and the own checks on release 1.3's database. Each step runs even when an earlier one fails,
+# and the target fails if any did.
+signoff: fix
+	status=0; \
+	mkdir -p build/signoff; \
+	signoff run $(FIX_CONFIG) --out build/signoff/$(DESIGN)_fix -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory fix-checks || status=1; \
+	exit $$status
+
+# releases 1.0 to 1.2 from a clean checkout, each through the sign-off command, then release 1.2's own checks.
+# Release 1.0 is signed off beside release 1.1's ECO stage, release 1.1 beside release 1.2's metal ECO stage, and
+# release 1.2 last. Release 1.2's sign-off waits for release 1.0's to end, because three sign-offs side by side ran
+# out of the machine's memory. Each step runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_THREADS ?= 3
 
 # the branches run side by side, so each sub-make takes the built databases as they stand
-signoff: $(FINAL_GDS)
+signoff-releases: $(FINAL_GDS)
 	status=0; \
 	mkdir -p build/signoff; \
 	rm -f build/signoff/base.status build/signoff/eco.status; \

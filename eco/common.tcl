@@ -1,3 +1,10 @@
+# added cells and nets take this prefix, so that a later ECO on the same database names its own apart
+if { [info exists ::env(ECO_PREFIX)] } {
+  set ::eco_prefix $::env(ECO_PREFIX)
+} else {
+  set ::eco_prefix eco
+}
+
 proc center { inst } {
   set box [$inst getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
@@ -78,7 +85,7 @@ proc repair_eco_antennas { report } {
     set diodes {}
     foreach iterm [antenna_pins $::build_dir/reports/${report}_left.rpt] {
       set diode [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_antennanp] \
-        "eco_diode_[llength $diodes]"]
+        "$::eco_prefix\_diode_[llength $diodes]"]
       [$diode findITerm A] connect [$iterm getNet]
       $diode setLocation {*}[[$iterm getInst] getLocation]
       $diode setPlacementStatus PLACED
@@ -163,7 +170,7 @@ proc check_patch_drivers { new_insts } {
   set block [ord::get_db_block]
   set nets {}
   foreach net [$block getNets] {
-    if { [string match eco_net_* [$net getName]] } {
+    if { [string match $::eco_prefix\_net_* [$net getName]] } {
       dict set nets [$net getName] $net
     }
   }
@@ -175,7 +182,7 @@ proc check_patch_drivers { new_insts } {
       }
       set net [$iterm getNet]
       if { $net eq "NULL" } {
-        if { [string match eco_cell_* [$inst getName]] } {
+        if { [string match $::eco_prefix\_cell_* [$inst getName]] } {
           lappend faults "[$inst getName]/[[$iterm getMTerm] getName] unconnected"
         }
         continue

@@ -366,6 +366,7 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--prefix", default="eco", help="names of the added cells and nets, unique per ECO")
     arguments = parser.parse_args()
     random.seed(arguments.seed)
 
@@ -568,6 +569,8 @@ def main():
              "set ::patch_new_insts {}", "set ::patch_new_registers {}", "set ::patch_detached {}", ""]
     lines.append("proc patch_find_net { name } {")
     lines.append("  set net [$::patch_block findNet $name]")
+    lines.append("  # the database keeps the brackets of a name that the netlist wrote as a bus bit escaped")
+    lines.append("  if { $net eq \"NULL\" } { set net [$::patch_block findNet [string map {\\[ \\\\\\[ \\] \\\\\\]} $name]] }")
     lines.append("  if { $net eq \"NULL\" } { error \"patch: no net $name in the released database\" }")
     lines.append("  return $net")
     lines.append("}")
@@ -592,14 +595,14 @@ def main():
         if reference[0] in ("old", "port"):
             return f"[patch_find_net {{{database_name(reference[1])}}}]"
         if reference not in net_names:
-            net_names[reference] = f"eco_net_{len(net_names)}"
+            net_names[reference] = f"{arguments.prefix}_net_{len(net_names)}"
             lines.append(f"set {net_names[reference]} [odb::dbNet_create $patch_block {net_names[reference]}]")
         return f"${net_names[reference]}"
 
     if constants:
         for level, master, pin in (("low", "sg13g2_tielo", "L_LO"), ("high", "sg13g2_tiehi", "L_HI")):
-            lines.append(f"set inst [odb::dbInst_create $patch_block [$patch_db findMaster {master}] eco_tie_{level}]")
-            lines.append(f"set ::patch_tie_{level} [odb::dbNet_create $patch_block eco_tie_{level}_net]")
+            lines.append(f"set inst [odb::dbInst_create $patch_block [$patch_db findMaster {master}] {arguments.prefix}_tie_{level}]")
+            lines.append(f"set ::patch_tie_{level} [odb::dbNet_create $patch_block {arguments.prefix}_tie_{level}_net]")
             lines.append(f"[$inst findITerm {pin}] connect $::patch_tie_{level}")
             lines.append("lappend ::patch_new_insts $inst")
 
@@ -628,7 +631,7 @@ def main():
     for index, name in enumerate(copied):
         master, pins = new.instances[name]
         cell = library[master]
-        lines.append(f"set inst [odb::dbInst_create $patch_block [$patch_db findMaster {master}] eco_cell_{index}]")
+        lines.append(f"set inst [odb::dbInst_create $patch_block [$patch_db findMaster {master}] {arguments.prefix}_cell_{index}]")
         lines.append("lappend ::patch_new_insts $inst")
         for pin, net in sorted(pins.items()):
             reference = mapped[net] if pin in cell["inputs"] else ("new", net)

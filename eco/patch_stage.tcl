@@ -100,27 +100,57 @@ close $chain_file
 set register_east [expr { $group_0_east - round(100.0 * $dbu) }]
 puts "eco: new registers stay west of x = [expr { $register_east / double($dbu) }] um"
 
-# each new cell starts at the mean place of the cells it connects to
-for { set round 0 } { $round < 6 } { incr round } {
+# each new cell starts at the mean place of the cells it connects to. A later ECO weighs each net by its centre
+# instead and gives the output net the weight of all the inputs together, because the copied cones fan in from
+# registers spread over the core, and a cell pulled towards them left long wires to its loads.
+set by_nets [expr { [info exists ::env(ECO_PLACE_BY_NETS)] && $::env(ECO_PLACE_BY_NETS) }]
+set rounds [expr { $by_nets ? 20 : 6 }]
+for { set round 0 } { $round < $rounds } { incr round } {
   foreach inst $new_insts {
     set x 0.0
     set y 0.0
     set count 0
+    set output_centre {}
+    set inputs 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 40 } {
         continue
       }
+      set net_x 0.0
+      set net_y 0.0
+      set net_count 0
       foreach other [$net getITerms] {
         set other_inst [$other getInst]
         if { $other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE" } {
           continue
         }
         lassign [center $other_inst] other_x other_y
-        set x [expr { $x + $other_x }]
-        set y [expr { $y + $other_y }]
+        set net_x [expr { $net_x + $other_x }]
+        set net_y [expr { $net_y + $other_y }]
+        incr net_count
+      }
+      if { $net_count == 0 } {
+        continue
+      }
+      if { !$by_nets } {
+        set x [expr { $x + $net_x }]
+        set y [expr { $y + $net_y }]
+        incr count $net_count
+      } elseif { [$iterm isOutputSignal] } {
+        set output_centre [list [expr { $net_x / $net_count }] [expr { $net_y / $net_count }]]
+      } else {
+        set x [expr { $x + $net_x / $net_count }]
+        set y [expr { $y + $net_y / $net_count }]
+        incr inputs
         incr count
       }
+    }
+    if { $by_nets && $output_centre ne "" } {
+      set weight [expr { max($inputs, 1) }]
+      set x [expr { $x + $weight * [lindex $output_centre 0] }]
+      set y [expr { $y + $weight * [lindex $output_centre 1] }]
+      incr count $weight
     }
     if { $count > 0 } {
       set x [expr { round($x / $count) }]
@@ -138,8 +168,12 @@ foreach inst $new_insts {
   }
 }
 
-# spare cells
-source [file dirname [info script]]/spares.tcl
+# spare cells, for release 1.1's patch only; a later patch leaves the grid as it stands
+if { ![info exists ::env(ECO_SPARES)] || $::env(ECO_SPARES) } {
+  source [file dirname [info script]]/spares.tcl
+} else {
+  set spare_insts {}
+}
 
 # only new cells move
 legalize_new $released

@@ -225,10 +225,28 @@ puts "$session: [llength [patch_violators]] drivers of the patch's nets still ov
 # release 1.0 met setup by 0.178 ns and hold by 0.045 ns at sign-off, so a margin under both leaves its own paths
 # alone and repairs only what the patch made worse
 set repair_margin 0.02
+
+# a later ECO holds every released cell at its size and place while the repairs run, so that they can size the
+# copied cones, whose gates synthesis left at the smallest drive
+set protected {}
+if { [info exists ::env(ECO_PROTECT_RELEASED)] && $::env(ECO_PROTECT_RELEASED) } {
+  foreach inst [$block getInsts] {
+    if { [dict exists $released [$inst getName]] && ![$inst isDoNotTouch] } {
+      $inst setDoNotTouch 1
+      lappend protected $inst
+    }
+  }
+  set setup_sequence {}
+} else {
+  set setup_sequence {-sequence buffer}
+}
 if { $mode in {func bist} && [worst_slack slow max] < $repair_margin } {
-  repair_timing -setup -setup_margin $repair_margin -sequence buffer
+  repair_timing -setup -setup_margin $repair_margin {*}$setup_sequence
 }
 repair_timing -hold -hold_margin $repair_margin
+foreach inst $protected {
+  $inst setDoNotTouch 0
+}
 
 # new and resized cells are legalized around the locked rest
 set unchanged [dict create]
@@ -272,7 +290,10 @@ if { [llength $moved] + [llength $resized] > 0 } {
     [lindex [concat $moved $resized] 0]"
 }
 
-estimate_parasitics -global_routing
+# a session that changed nothing, or only nets that need no route, has no global routes to estimate from
+if { [dict size $changed] == 0 || [catch { estimate_parasitics -global_routing }] } {
+  estimate_parasitics -placement
+}
 foreach corner $corners {
   read_spef -corner $corner $build_dir/1_patch_$corner.spef
 }

@@ -126,9 +126,9 @@ foreach inst $new_registers {
       lassign [dict get $leaves [lindex $nearest 1]] net
       set leaf_driver [[$net getFirstOutput] getInst]
       set parent [[$leaf_driver findITerm A] getNet]
-      set shared [odb::dbInst_create $block [$leaf_driver getMaster] "eco_clock_[llength $clock_buffers]"]
+      set shared [odb::dbInst_create $block [$leaf_driver getMaster] "$::eco_prefix\_clock_[llength $clock_buffers]"]
       [$shared findITerm A] connect $parent
-      set buffer_net [odb::dbNet_create $block "eco_clock_net_[llength $clock_buffers]"]
+      set buffer_net [odb::dbNet_create $block "$::eco_prefix\_clock_net_[llength $clock_buffers]"]
       $buffer_net setSigType CLOCK
       [$shared findITerm X] connect $buffer_net
       $shared setLocation {*}$place

@@ -1,0 +1,169 @@
+# release 1.3: host access and output port repairs as a functional ECO on release 1.2's final database, which the
+# metal ECO stage above rebuilds. The RTL and bench changes are patches on top of release 1.2's, applied to a copy.
+FIX_CONFIG := signoff/$(DESIGN)_fix.toml
+fix_build = $(CURDIR)/build/fix
+fix_logs = $(fix_build)/logs
+fix_source = $(fix_build)/source
+fix_rtl_patches = eco/rtl.patch eco_metal/rtl.patch eco_fix/rtl.patch
+fix_patches = $(metal_patches) eco_fix/rtl.patch $(wildcard eco_fix/tb.patch)
+
+.PHONY: fix-source fix-bench fix-function-checks fix-synth
+
+fix-source: $(fix_source)/applied
+
+$(fix_source)/applied: $(call content,fix_source,$(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/*/*.sv) $(fix_patches))
+	rm -rf $(fix_source)
+	mkdir -p $(fix_source)
+	cp -r rtl tb $(fix_source)/
+	for patch in $(fix_patches); do patch -p1 -s -d $(fix_source) < $$patch || exit 1; done
+	touch $@
+
+fix-bench: $(fix_source)/applied
+	signoff run $(FIX_CONFIG) --only lock,design,bench --out build/signoff/fix_bench -j $(THREADS)
+
+fix-function-checks: $(fix_source)/applied
+	signoff run $(FIX_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/fix_function -j $(THREADS)
+
+# the patched RTL through the frozen synthesis settings
+fix_synth_home = $(fix_build)/synth
+fix_verilog = $(addprefix $(fix_source)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json))
+
+fix-synth: $(fix_synth_home)/scdma_demod.v
+
+$(fix_synth_home)/scdma_demod.v: $(call content,fix_synth,flow/config.mk flow/synth.mk design.json $(wildcard rtl/*.sv) $(fix_rtl_patches) $(flow_sdc_files)) | $(fix_source)/applied
+	$(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(fix_synth_home) \
+	  NUM_CORES=$(synth_threads) VERILOG_FILES="$(fix_verilog)" clean_synth
+	$(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(fix_synth_home) \
+	  NUM_CORES=$(synth_threads) VERILOG_FILES="$(fix_verilog)" synth
+	cp $(fix_synth_home)/results/ihp-sg13g2/scdma_demod/base/1_2_yosys.v $@
+
+# the stage runs at a fixed thread count, since the router's result follows it
+FIX_THREADS := 8
+fix_env = FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(fix_build) RELEASE_BUILD=$(metal_build) \
+  FLOW_SDC=$(CURDIR)/constraints/flow.sdc CONSTRAINTS_DIR=$(CURDIR)/constraints THREADS=$(FIX_THREADS) ECO_SPARES=0 ECO_PREFIX=eco_fix ECO_PROTECT_RELEASED=1 ECO_PLACE_BY_NETS=1
+
+# $(call run_fix_stage,SCRIPT,LOG,ENVIRONMENT): one OpenROAD session of the ECO
+run_fix_stage = mkdir -p $(fix_logs) $(fix_build)/reports && \
+  $(fix_env) $(3) /usr/bin/time -f "$(2) %e s" -o $(fix_logs)/$(2).time \
+  openroad -no_init -exit $(1) > $(fix_logs)/$(2).log 2>&1 \
+  || { tail -n 30 $(fix_logs)/$(2).log; exit 1; }
+
+.PHONY: fix-patch fix-repair fix-route fix-report fix-gds fix fix-image
+
+# the patch: the changed registers' cones, from the resynthesized netlist into release 1.2's
+fix-patch: $(fix_build)/1_patch.odb
+
+$(fix_build)/patch.tcl: $(metal_build)/final.odb $(fix_synth_home)/scdma_demod.v $(call content,fix_patch,eco/patch.py)
+	mkdir -p $(fix_build)/reports
+	python3 eco/patch.py --old $(metal_build)/final.v --new $(fix_synth_home)/scdma_demod.v --liberty $(patch_liberty) \
+	  --physical bondpad_70x70 'sg13g2_Filler*' sg13g2_Corner 'sg13g2_fill_*' sg13g2_antennanp 'sg13g2_IOPad*Vdd' \
+	  'sg13g2_IOPad*Vss' \
+	  --scan-master sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
+	  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
+	  --prefix eco_fix --tcl $@ --report $(fix_build)/reports/patch.txt
+
+# patch and the routing of every touched net; the patch adds no register, so no clock or chain changes
+$(fix_build)/1_patch.odb: $(fix_build)/patch.tcl \
+  $(call content,fix_patch_stage,eco/patch_stage.tcl eco/scan_insert.tcl eco_fix/extract.tcl $(eco_scripts))
+	$(call run_fix_stage,eco/patch_stage.tcl,patch)
+	$(call run_fix_stage,eco_fix/extract.tcl,extract_patch,EXTRACT_STAGE=1_patch)
+
+# repairs in every mode, each in a session of its own, on the extraction of the patched routing
+fix-repair: $(fix_build)/2_repair.odb
+
+$(fix_build)/2_repair.odb: $(fix_build)/1_patch.odb $(call content,fix_repair,eco/repair_stage.tcl $(shift_constraints) $(capture_constraints) constraints/bist.sdc)
+	input=1_patch; \
+	for session in $(eco_sessions); do \
+	  IFS=: read output mode corners <<< "$$session"; \
+	  $(call run_fix_stage,eco/repair_stage.tcl,repair_$${mode}_$${corners/+/_},ECO_MODE=$$mode ECO_CORNERS="$${corners/+/ }" \
+	    ECO_INPUT=$$input ECO_OUTPUT=$$output) || exit 1; \
+	  input=$$output; \
+	done; \
+	cp $(fix_build)/$$input.odb $@
+
+fix-route: $(fix_build)/final.odb
+
+fix_spef = $(foreach corner,slow typ fast,$(fix_build)/final_$(corner).spef)
+
+$(fix_build)/final.odb: $(fix_build)/2_repair.odb $(call content,fix_route,eco/route_stage.tcl)
+	$(call run_fix_stage,eco/route_stage.tcl,route,ECO_INPUT=2_repair)
+
+$(fix_spef) &: $(fix_build)/final.odb $(call content,fix_extract,eco_fix/extract.tcl)
+	$(call run_fix_stage,eco_fix/extract.tcl,extract_final,EXTRACT_STAGE=final)
+
+# timing of every mode at the three corners on the stage's own extraction, one mode and corner a session
+fix_report_sessions = $(foreach mode,func bist shift capture,$(foreach corner,slow typ fast,$(mode):$(corner)))
+
+fix-report: $(fix_build)/reports/timing.txt
+
+$(fix_build)/reports/timing.txt: $(fix_spef) $(call content,fix_report,eco_metal/report_stage.tcl eco_metal/common.tcl $(flow_sdc_files) $(shift_constraints) $(capture_constraints) constraints/bist.sdc)
+	for session in $(fix_report_sessions); do \
+	  IFS=: read mode corner <<< "$$session"; \
+	  $(call run_fix_stage,eco_metal/report_stage.tcl,report_$${mode}_$$corner,METAL_MODE=$$mode METAL_CORNER=$$corner) || exit 1; \
+	done
+	cat $(foreach session,$(fix_report_sessions),$(fix_build)/reports/timing_$(subst :,_,$(session)).txt) > $@
+	cat $@
+
+# stream, seal and fill as the frozen flow does
+FIX_GDS = $(fix_build)/final.gds
+fix-gds: $(FIX_GDS)
+
+$(FIX_GDS): $(fix_build)/final.odb $(call content,fix_gds,flow/gds.py flow/fill.py)
+	klayout -zz -r flow/gds.py -rd step=stream -rd design=$(fix_build)/final.def -rd top=$(DESIGN) \
+	  -rd layer_map=$(platform)/sg13g2.map -rd lefs="$(stream_lefs)" \
+	  -rd layouts="$(stream_layouts)" -rd out=$(fix_build)/final_stream.gds > $(fix_logs)/gds_stream.log 2>&1
+	read width height < $(fix_build)/die_size.txt && \
+	  $(kit_klayout) -r $(kit_scripts)/sealring.py -rd width=$$height -rd height=$$width \
+	  -rd output=$(fix_build)/sealring.gds > $(fix_logs)/gds_sealring.log 2>&1
+	klayout -zz -r flow/gds.py -rd step=seal -rd design=$(fix_build)/final_stream.gds \
+	  -rd ring=$(fix_build)/sealring.gds -rd out=$(fix_build)/final_sealed.gds > $(fix_logs)/gds_seal.log 2>&1
+	klayout -zz -r flow/fill.py -rd design=$(fix_build)/final_sealed.gds -rd out=$@ > $(fix_logs)/gds_fill.log 2>&1
+
+fix: $(FIX_GDS) $(fix_build)/reports/timing.txt $(fix_synth_home)/scdma_demod.v $(fix_spef)
+
+# the datapath reset reaches the output registers on timed paths at every corner, and their reset pins hang from
+# the configuration reset
+FIX_DATABASE ?= $(fix_build)
+FIX_CHECKS_BUILD ?= $(fix_build)/checks
+reset_path_corners = slow typ fast
+
+.PHONY: fix-reset-path fix-reset-path-broken
+
+# $(call reset_path,DATABASE,FOLDER)
+reset_path = mkdir -p $(2); status=0; \
+  for corner in $(reset_path_corners); do \
+    FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(1) CONSTRAINTS_DIR=$(CURDIR)/constraints RESET_PATH_CORNER=$$corner \
+      RESET_PATH_REPORT=$(2)/$$corner.txt openroad -no_init -exit eco_fix/reset_path.tcl > $(2)/$$corner.log 2>&1 \
+      || { tail -n 2 $(2)/$$corner.log; status=1; }; \
+    tail -n 1 $(2)/$$corner.txt 2>/dev/null || status=1; \
+  done
+
+fix-reset-path:
+	$(call reset_path,$(FIX_DATABASE),$(FIX_CHECKS_BUILD)/reset_path); exit $$status
+
+# passes only when the check fails on release 1.2's database, whose output registers take the datapath reset
+fix-reset-path-broken:
+	$(call reset_path,$(metal_build),$(FIX_CHECKS_BUILD)/reset_path_broken); test $$status -ne 0
+
+# own checks on release 1.3's database: release 1.2's set less the mask change list, which a change to the base
+# layers makes moot, and the reset path check with its failing case
+fix_overrides = METAL_DATABASE=$(fix_build) METAL_CHECKS_BUILD=$(fix_build)/checks METAL_CONFIG=$(FIX_CONFIG) \
+  ECO_DATABASE=$(fix_build) ECO_CHECKS_BUILD=$(fix_build)/checks ECO_IR_BUILD=$(fix_build)/ir \
+  ECO_IR_ACTIVITY=$(CURDIR)/build/signoff/$(DESIGN)_fix/power/instances.tsv
+fix_checks = fix-reset-path fix-reset-path-broken metal-scan-sim metal-select-timing metal-floorplan-check \
+  metal-floorplan-broken eco-mbist-sim eco-xcheck eco-hold-area eco-utilization eco-clock-report eco-ir-shift \
+  eco-ir-full
+
+.PHONY: fix-checks
+
+fix-checks:
+	status=0; \
+	for check in $(fix_checks); do \
+	  $(MAKE) --no-print-directory $$check $(fix_overrides) || status=1; \
+	done; \
+	exit $$status
+
+# the picture of the ECO database with the added cells highlighted, drawn offscreen
+fix-image: $(fix_build)/final.odb
+	FLOW_BUILD=$(fix_build) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit eco/save_image.tcl > $(fix_logs)/save_image.log 2>&1
