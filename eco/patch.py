@@ -9,6 +9,7 @@ edits and a report; the gates left without load are swept by the script that app
 """
 
 import argparse
+import fnmatch
 import itertools
 import random
 import re
@@ -307,6 +308,14 @@ class Netlist:
         for port in self.ports["input"]:
             self.driver[port] = ("<port>", port)
 
+    def rename(self, name, new_name):
+        self.instances[new_name] = self.instances.pop(name)
+        for net, source in self.driver.items():
+            if source[0] == name:
+                self.driver[net] = (new_name, source[1])
+        for net, loads in self.loads.items():
+            self.loads[net] = [(new_name if load == name else load, pin) for load, pin in loads]
+
     def is_anchor(self, name):
         master = self.instances[name][0]
         cell = self.library[master]
@@ -357,6 +366,7 @@ class Netlist:
 
 
 def main():
+    global VECTORS, MASK
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, help="routed netlist of the released database")
     parser.add_argument("--new", required=True, help="netlist of the resynthesized RTL")
@@ -367,8 +377,14 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--prefix", default="eco", help="names of the added cells and nets, unique per ECO")
+    parser.add_argument("--vectors", type=int, default=VECTORS, help="random vectors of the comparison")
+    parser.add_argument("--force", nargs="*", default=[],
+                        help="anchor pins (instance/pin, wildcards allowed) copied even where the vectors find no "
+                             "difference, for a change that only a rare state reaches")
     arguments = parser.parse_args()
     random.seed(arguments.seed)
+    VECTORS = arguments.vectors
+    MASK = (1 << VECTORS) - 1
 
     library = parse_liberty(arguments.liberty)
     for cell in library.values():
@@ -379,6 +395,24 @@ def main():
     old = Netlist(arguments.old, library, arguments.physical)
     new = Netlist(arguments.new, library, arguments.physical)
 
+    # synthesis names a register after its RTL name and its inferred kind ($_DFF_PN0_, $_DFFE_PN0P_), and the kind
+    # can change with unrelated RTL; a register whose name differs only there keeps its released name
+    def base_name(name):
+        return name.split("$_")[0]
+    old_by_base = defaultdict(list)
+    for name in old.instances:
+        if old.is_anchor(name) and "$_" in name:
+            old_by_base[base_name(name)].append(name)
+    renamed = []
+    for name in sorted(new.instances):
+        if name in old.instances or "$_" not in name or not new.is_anchor(name):
+            continue
+        candidates = [other for other in old_by_base.get(base_name(name), []) if other not in new.instances]
+        if len(candidates) == 1 and library[old.instances[candidates[0]][0]]["sequential"] \
+                and library[new.instances[name][0]]["sequential"]:
+            new.rename(name, candidates[0])
+            renamed.append((name, candidates[0]))
+
     anchor_values = {}
     old_values = old.simulate(anchor_values)
     new_values = new.simulate(anchor_values)
@@ -387,6 +421,7 @@ def main():
     # replaced some of them with copies of other names
     changed = []
     new_registers = []
+    forced_patterns = set()
     for name, (master, pins) in sorted(new.instances.items()):
         if not new.is_anchor(name) or library[master].get("gate"):
             continue
@@ -401,8 +436,13 @@ def main():
         for pin in cell["inputs"]:
             if pin in cell["clocks"] or pin not in pins:
                 continue
-            if new_values.get(pins[pin], 0) != old_values.get(old_pins.get(pin), 0):
+            matched = [pattern for pattern in arguments.force if fnmatch.fnmatchcase(f"{name}/{pin}", pattern)]
+            forced_patterns.update(matched)
+            if matched or new_values.get(pins[pin], 0) != old_values.get(old_pins.get(pin), 0):
                 changed.append((name, pin))
+    unused = [pattern for pattern in arguments.force if pattern not in forced_patterns]
+    if unused:
+        sys.exit(f"patch: no anchor pin matches --force {' '.join(unused)}")
     unmatched = sorted(name for name in old.instances if old.is_anchor(name) and name not in new.instances
                        and library[old.instances[name][0]]["sequential"] and not library[old.instances[name][0]].get("gate")
                        and "$_" in name)
@@ -657,6 +697,10 @@ def main():
                      f"{len(copied)} gates copied, {len(reused)} released nets reused, "
                      f"{len(unmatched)} released registers without a counterpart\n")
         report.write(f"patch: {VECTORS} random vectors; a reused net has at least {REUSE_MINIMUM_ONES} ones and zeros\n")
+        for pattern in arguments.force:
+            report.write(f"patch: copied whatever the vectors give: {pattern}\n")
+        for name, released_name in renamed:
+            report.write(f"renamed {name} to its released name {released_name}\n")
         for name, pin in changed:
             report.write(f"changed {name}/{pin}\n")
         for name in new_registers:

@@ -50,7 +50,9 @@ run_fix_stage = mkdir -p $(fix_logs) $(fix_build)/reports && \
 
 .PHONY: fix-patch fix-repair fix-route fix-report fix-gds fix fix-image
 
-# the patch: the changed registers' cones, from the resynthesized netlist into release 1.2's
+# the patch: the changed registers' cones, from the resynthesized netlist into release 1.2's. The access grant
+# differs only while an interval is queued with the datapath otherwise idle, a state that random vectors miss, so
+# its registers are named; more vectors keep the reuse of released nets from taking the old busy for the new one.
 fix-patch: $(fix_build)/1_patch.odb
 
 $(fix_build)/patch.tcl: $(metal_build)/final.odb $(fix_synth_home)/scdma_demod.v $(call content,fix_patch,eco/patch.py)
@@ -60,7 +62,8 @@ $(fix_build)/patch.tcl: $(metal_build)/final.odb $(fix_synth_home)/scdma_demod.v
 	  'sg13g2_IOPad*Vss' \
 	  --scan-master sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
 	  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
-	  --prefix eco_fix --tcl $@ --report $(fix_build)/reports/patch.txt
+	  --prefix eco_fix --vectors 262144 --force 'u_core.u_modem_state.host_state*/D' \
+	  --tcl $@ --report $(fix_build)/reports/patch.txt
 
 # patch and the routing of every touched net; the patch adds no register, so no clock or chain changes
 $(fix_build)/1_patch.odb: $(fix_build)/patch.tcl \

@@ -58,7 +58,7 @@ foreach register $registers {
       incr faults
     } else {
       set slack [get_property [lindex $paths 0] slack]
-      lappend items [format "%s slack %.3f ns" $label [sta::time_sta_ui $slack]]
+      lappend items [format "%s slack %.3f ns" $label $slack]
       if { $slack < 0 } {
         incr faults
       }

@@ -53,10 +53,8 @@ except = [
   "_60044_",
   "_45128_",
   "_45194_",
-  "_46055_",
-  "_45348_",
-  "_46350_",
-  "_46187_",
+  "_46423_",
+  "_46424_",
   "_46419_",
   "_46420_",
   "_46415_",
@@ -71,17 +69,16 @@ except = [
   "_46453_",
   "_46448_",
   "_46449_",
+  "_46444_",
+  "_46445_",
   "_46436_",
   "_46437_",
+  "place18350",
+  "_46427_",
+  "_46428_",
   "place18069",
-  "_46025_",
   "place18065",
-  "_46162_",
   "place18066",
-  "_46426_",
-  "_46447_",
-  "_46443_",
-  "_46430_",
   "place19871",
   "place17515",
   "_45058_",
@@ -128,36 +125,19 @@ except = [
   "_45127_",
   "place17510",
   "_45193_",
-  "_46041_",
-  "_46054_",
-  "_45323_",
-  "_45346_",
-  "_46337_",
-  "_46349_",
-  "_46174_",
-  "_46186_",
-  "place18173",
+  "place18351",
+  "hold23875",
   "hold23871",
   "hold23883",
   "hold23867",
   "hold23876",
+  "place18567",
   "hold23882",
   "hold23881",
+  "hold23886",
   "hold23885",
-  "_46024_",
-  "_46161_",
-  "_46424_",
-  "_46425_",
-  "_46423_",
-  "_46445_",
-  "_46446_",
-  "_46444_",
-  "_46441_",
-  "_46442_",
-  "_46440_",
-  "_46428_",
-  "_46429_",
-  "_46427_",
+  "hold23868",
+  "place18568",
   "place18309",
   "place17516",
   "_45029_",
@@ -169,35 +149,8 @@ except = [
   "place18151",
   "_45124_",
   "_60042_",
-  "_46040_",
-  "_46033_",
-  "_46053_",
-  "_46047_",
-  "_45322_",
-  "_45314_",
-  "_45345_",
-  "_45333_",
-  "_46336_",
-  "_46330_",
-  "_46348_",
-  "_46342_",
-  "_46168_",
-  "_46173_",
-  "_46185_",
-  "_46179_",
-  "place18174",
-  "_46004_",
-  "_46023_",
-  "place18172",
-  "_46148_",
-  "hold23875",
-  "place18567",
-  "place18350",
-  "hold23886",
-  "hold23880",
-  "place18568",
-  "place18351",
-  "hold23868",
+  "_45356_",
+  "_45352_",
   "_60073_",
   "_60069_",
   "_60064_",
@@ -205,94 +158,8 @@ except = [
   "_60053_",
   "_60049_",
   "_60033_",
-  "_46038_",
-  "_46039_",
-  "_46036_",
-  "_46031_",
-  "_46032_",
-  "_46029_",
-  "_46051_",
-  "_46052_",
-  "_46050_",
-  "_46045_",
-  "_46046_",
-  "_46044_",
-  "_45319_",
-  "_45321_",
-  "_45317_",
-  "_45313_",
-  "_45302_",
-  "_45343_",
-  "_45344_",
-  "_45341_",
-  "_45332_",
-  "_45326_",
-  "_46334_",
-  "_46335_",
-  "_46333_",
-  "_46329_",
-  "_46326_",
-  "_46346_",
-  "_46341_",
-  "_46338_",
-  "_46164_",
-  "_46183_",
-  "_46184_",
-  "_46178_",
-  "_46175_",
-  "place18175",
-  "_46003_",
-  "_45991_",
-  "_46022_",
-  "_46012_",
-  "_46147_",
-  "_46141_",
-  "_45352_",
-  "_45356_",
-  "place17545",
-  "_46035_",
-  "_46034_",
-  "_46028_",
-  "_46027_",
-  "_46049_",
-  "_46048_",
-  "_46043_",
-  "_46042_",
-  "_45316_",
-  "_45315_",
-  "_45311_",
-  "_45308_",
-  "_45339_",
-  "_45337_",
-  "_45330_",
-  "_45328_",
-  "_46332_",
-  "_46331_",
-  "_46328_",
-  "_46327_",
-  "_46340_",
-  "_46339_",
-  "_46177_",
-  "_46176_",
-  "_46000_",
-  "_46002_",
-  "_45997_",
-  "_45988_",
-  "_45990_",
-  "_45987_",
-  "_46020_",
-  "_46021_",
-  "_46010_",
-  "_46011_",
-  "_46145_",
   "_61575_",
-  "place18363",
-  "place18573",
-  "place18352",
-  "_45995_",
-  "_45993_",
-  "_45986_",
-  "_45984_",
+  "place17545",
   "hold23931",
 ]
 reason = "the gates of the map request, output port and access grant cones that the functional patch replaced, swept once they drove nothing"
@@ -303,7 +170,7 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 281
+max = 148
 
 # pads have their own Liberty at each corner
 [[corner]]
