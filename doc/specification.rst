@@ -403,12 +403,15 @@ The state SRAMs are shared under these rules:
 * Correction reads word 0 for each allocated decision. The frame-end update writes word 0 only after the frame's
   last decision, and the next interval waits for it, so the two never overlap.
 * The frame-end update and the accumulator clear start only after every accumulator write before them.
-* A host access to a state SRAM is granted only while the datapath is not busy and tracking is idle, and
-  ``despread_ctrl`` starts no interval while it is active. An access issued during an interval therefore lands in
-  the gap after that interval's decisions and frame-end update, and waits at most one interval.
+* A host access to a state SRAM is granted only while no interval is in decode, no clear or frame-end update is
+  pending and tracking is idle, and ``despread_ctrl`` starts no interval while it is active. An interval that is
+  handed over while an access waits stays queued, because it would otherwise wait for the access that waits for
+  it. An access issued during an interval therefore lands in the gap after that interval's decisions and
+  frame-end update, and waits at most one interval.
 
 Map accesses to the next bank never meet the lookups, which use the current bank, and they finish within a few
-cycles. A host read of the current bank is granted only while the datapath is not busy.
+cycles. ACCESS_ADDRESS[9] chooses the bank of a map read only. A host read of the current bank is granted only
+while no interval is queued or in decode and no clear or frame-end update is pending.
 
 
 Output port
@@ -420,6 +423,11 @@ rising edge of ``core_clk_div2``, so ``out_valid`` is high for exactly one ``out
 word is ready, ``out_valid`` is low and ``out_data`` keeps its last value. ``out_clk`` is ``core_clk_div2``
 forwarded, so the port sees its own clock at the boundary. In BIST mode the port shows the BIST result instead
 (see Memory BIST).
+
+The holding register and the output registers are reset by the configuration reset. The datapath reset, which
+asserts on any ``core_clk`` edge and so half the time in the middle of an ``out_clk`` cycle, reaches them only as
+data on timed paths: it clears the holding register's valid bit synchronously and gates ``out_valid``, and
+``out_data`` loads only with a valid word. A word on the port therefore always finishes its ``out_clk`` cycle.
 
 
 Host interface
@@ -533,7 +541,7 @@ reset.
        the divide-by-two register, and through the resets below the datapath and capture
    * - datapath
      - configuration reset or CONTROL[0]
-     - despread control and pipes, frame-buffer control, correction, slicer, tracking, output port, and capture
+     - despread control and pipes, frame-buffer control, correction, slicer, tracking, the output FIFO, and capture
    * - capture, core side
      - datapath reset or CONTROL[1]
      - the core side of the capture FIFO, chip formation, counters and the frame-buffer half
@@ -550,9 +558,9 @@ A reset of one domain alone has these effects:
   the core leaves reset, within three ``core_clk`` edges after ``rst_n`` rises. ``out_clk`` first rises on the
   third or fourth rising ``core_clk`` edge after ``rst_n`` rises.
 * The datapath reset abandons the interval in decode, empties the output FIFO and clears the hop seed in use.
-  The accumulators are cleared right after its release, while capture waits for a frame start. It also resets
-  capture. The register
-  file, the maps with their banks and commit, and the state SRAM contents are kept, and host accesses to maps and
+  The word on the port finishes its ``out_clk`` cycle, ``out_valid`` falls at the next rising ``out_clk`` edge and
+  stays low while the reset is held, and ``out_data`` keeps its last value. The accumulators are cleared right
+  after its release, while capture waits for a frame start. It also resets capture. The register file, the maps with their banks and commit, and the state SRAM contents are kept, and host accesses to maps and
   state proceed during it because the datapath is idle and tracking reports idle while in reset.
 * The capture reset clears both sides of the FIFO, abandons the partial interval and clears ``late_previous``.
   An interval already handed over is still decoded. The host issues it after the last decision of an interval in
@@ -1353,3 +1361,118 @@ The stage runs in these steps, each a script of ``eco_metal/`` that make runs on
    * - 6
      - Time every mode at the slow, typical and fast corners on that extraction, then stream, seal and fill the
        GDS as the frozen flow does.
+
+
+Release 1.3 host access and output port repairs
+===============================================
+
+Release 1.3 mends three faults that releases 1.0 to 1.2 show under ordinary host use. The ports, registers and
+test behaviour are those of release 1.2, and the three repairs are made together as one functional ECO on release
+1.2's database.
+
+.. list-table:: Faults of releases 1.0 to 1.2 and their repairs
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - fault
+     - cause
+     - repair
+   * - A map write or MAP_WRITE with ACCESS_ADDRESS[9] set writes the current bank, which lookups are using.
+     - ``alloc_map`` chooses the macro of every host access that is not a fill from bit 9, writes included.
+     - Bit 9 chooses the bank of a read only. Writes and fills always take the next bank.
+   * - A datapath reset changes ``out_valid`` and ``out_data`` on any ``core_clk`` edge, half of them in the
+       middle of an ``out_clk`` cycle, and clears ``out_data``.
+     - The output registers take the datapath reset as their asynchronous reset.
+     - The holding and output registers take the configuration reset. The datapath reset clears the holding
+       register's valid bit synchronously and gates ``out_valid`` as data (section Output port).
+   * - A state access that waits while an interval is handed over stops the access and all decoding until the
+       two-bit queue count wraps, after three more intervals, and those intervals leave no word.
+     - The grant waits for ``busy`` of ``despread_ctrl``, which includes a queued interval, and a queued interval
+       waits for the access.
+     - The grant waits for ``decode_busy``, which leaves the queue out: an interval in decode, a clear or a
+       frame-end update in progress, or decisions still passing the map lookup.
+
+The repair of the output port makes every path from CONTROL[0] to ``out_valid`` and ``out_data`` a timed data
+path, which sign-off times in func mode. ``out_valid`` falls at the first rising ``out_clk`` edge after the
+``core_clk`` edge at which the reset acts, so a word launched on that edge stays for its whole cycle. ``rst_n`` still
+clears both registers at once.
+A current-bank map read keeps its release 1.2 grant, which waits for the queue as well, because decoding never
+waits for a map read.
+
+Verification of release 1.3
+---------------------------
+
+The bench of release 1.3 adds three tests to the directed run (``+test=directed``), which also runs the fifteen
+capture overflow tests, so the bench keeps twelve runs. Each new test fails on release 1.2's RTL and passes on
+release 1.3's, and the sign-off command runs them on the RTL and on both netlists.
+
+.. list-table:: Tests of release 1.3
+   :header-rows: 1
+   :widths: 26 74
+
+   * - test
+     - checks
+   * - ``map_write_next_bank``
+     - After a bank swap, MAP_WRITE at 0x209 and a single map write at 0x3A5 go to the next bank. Current-bank
+       reads at 0x209 and 0x3A5 return the committed entry, next-bank reads return the written ones, and the
+       interval in decode leaves all its words.
+   * - ``datapath_reset_port``
+     - A datapath reset in output traffic, once acting on a falling and once on a rising ``out_clk`` edge. At
+       every ``core_clk`` edge, ``out_valid`` and ``out_data`` change only after a rising ``out_clk`` edge and
+       ``out_data`` holds while ``out_valid`` is low. ``out_valid`` is low from ten core cycles after the CONTROL
+       write until the reset is released, and the words sent are a prefix of the interval's. ``rst_n`` in
+       traffic then stops the port at once.
+   * - ``state_access_handover``
+     - State reads swept across the hand-over of an interval in steps of one core cycle, and a state fill that
+       delays a frame's interval followed by a state read in its decode. Every access completes within one
+       interval and every interval leaves all 1,024 words.
+
+In zero-delay simulation the output registers take the new ``datapath_rst_n`` on the edge at which it changes, so
+the gating term of ``out_valid`` is not seen at the ports and the tests accept a fall at that edge. The own check
+``make fix-reset-path`` covers it in the layout: at the slow, typical and fast corners it requires a setup and a
+hold path from CONTROL[0] to each of the 17 output registers with positive slack, and their reset pins on the
+configuration reset's tree. It fails on release 1.2's database (``make fix-reset-path-broken``), where no such path
+exists and the reset pins hang from the datapath reset.
+
+Implementation of the ECO
+-------------------------
+
+The RTL change is ``eco_fix/rtl.patch`` and the testbench change ``eco_fix/tb.patch``. Make applies them after
+the patches of releases 1.1 and 1.2 to a copy of ``rtl/`` and ``tb/`` in ``build/fix/source``, which is the design
+of release 1.3 (``eco_fix/design.json``). Make rebuilds releases 1.0 to 1.2 from their own sources and stages
+before the ECO, which uses the scripts of release 1.1's ECO on release 1.2's final database.
+
+Release 1.3 has its own sign-off configuration, ``signoff/scdma_demod_fix.toml``, with the same limits and common
+settings as the earlier releases and the crossings of release 1.1. Its [frozen] table starts from release 1.2's
+final database and keeps the pins, pin order, outline and placement, except for the released gates that the patch
+left without load. Its goals allow no released cell to move and no more cells to be removed than the patch swept.
+
+.. list-table:: ECO stage of release 1.3
+   :header-rows: 1
+   :widths: 6 94
+
+   * - step
+     - action
+   * - 1
+     - Synthesize the patched RTL with release 1.0's synthesis settings.
+   * - 2
+     - Compare every register, macro, pad and clock gate input of that netlist with release 1.2's by random
+       simulation, copy the fan-in cones of the pins that differ into release 1.2's database, and sweep the
+       released gates left without load. The patch adds no register, so the chains, clock trees and spare cells
+       stay as released.
+   * - 3
+     - Place each copied gate at the weighted centre of its nets, with its output net weighing as much as all
+       its inputs, legalize the new cells around the locked rest, and route every touched net incrementally.
+   * - 4
+     - Repair slew, capacitance, fanout, setup and hold in func, bist, shift and capture, each in a session of its
+       own on the extraction of the patched routing, with every released cell held at its size and place.
+   * - 5
+     - Finish the routing, repair antennas, extract once and scale to each corner as sign-off does, time every
+       mode at three corners, and stream, seal and fill the GDS as the frozen flow does.
+
+Random vectors leave the access grant's next state unchanged, since it differs from release 1.2's only while an
+interval is queued with the datapath otherwise idle, so the stage names ``host_state`` of ``modem_state`` for
+copying, and compares with 262,144 vectors so that a reused released net always has the new function. The patch
+changes 94 register and macro input pins: the 40 map macro request registers, the two ``host_state`` registers,
+and the holding and output registers of the output port, whose 34 reset pins move to the configuration reset. It
+copies 78 gates and sweeps 148 released gates.

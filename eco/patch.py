@@ -422,6 +422,7 @@ def main():
     changed = []
     new_registers = []
     forced_patterns = set()
+    forced_pins = set()
     for name, (master, pins) in sorted(new.instances.items()):
         if not new.is_anchor(name) or library[master].get("gate"):
             continue
@@ -438,6 +439,8 @@ def main():
                 continue
             matched = [pattern for pattern in arguments.force if fnmatch.fnmatchcase(f"{name}/{pin}", pattern)]
             forced_patterns.update(matched)
+            if matched:
+                forced_pins.add((name, pin))
             if matched or new_values.get(pins[pin], 0) != old_values.get(old_pins.get(pin), 0):
                 changed.append((name, pin))
     unused = [pattern for pattern in arguments.force if pattern not in forced_patterns]
@@ -531,6 +534,9 @@ def main():
     for name, pin in changed:
         new_net = new.instances[name][1][pin]
         old_net = old.instances[name][1].get(pin) if name in old.instances else None
+        if (name, pin) in forced_pins:
+            pin_rewires.append((name, pin, new_net))
+            continue
         if old_net is not None and old_net not in changed_old_nets and try_reuse(old_net, new_net):
             continue
         if old_net is not None and old_net in changed_old_nets:
@@ -554,7 +560,9 @@ def main():
     copied = []
     constants = set()
 
-    def map_net(net):
+    # a forced pin's cone is copied whole back to registers and ports, since the vectors that cannot tell its
+    # function from the released one cannot choose released nets for it either
+    def map_net(net, exact=False):
         if net in mapped:
             return mapped[net]
         if net in ("<0>", "<1>"):
@@ -575,20 +583,23 @@ def main():
         master, pins = new.instances[name]
         through = single_input(master)
         if through is not None:
-            mapped[net] = map_net(pins[through])
+            mapped[net] = map_net(pins[through], exact)
             return mapped[net]
         value = new_values[net]
-        if value in by_value:
+        if value in by_value and not exact:
             mapped[net] = ("old", by_value[value])
             return mapped[net]
         mapped[net] = ("new", net)
         for input_pin in library[master]["inputs"]:
             if input_pin in pins:
-                map_net(pins[input_pin])
+                map_net(pins[input_pin], exact)
         copied.append(name)
         return mapped[net]
 
     sys.setrecursionlimit(100000)
+    for name, pin, new_net in pin_rewires:
+        if (name, pin) in forced_pins:
+            map_net(new_net, exact=True)
     for name, pin, new_net in pin_rewires:
         map_net(new_net)
     for gate, pin, new_net in rewires:

@@ -6,7 +6,7 @@ Runs
 ``signoff run --record`` of the figure checks (timing, layout and bench), against which later sign-off runs of each
 configuration compare. The first two sets were last written from final-5's databases, after final-5's own record
 checks had compared them with the rows of final-3 and final-4, and no figure changed. The third was first written
-from run metal-1's database. Each row below is one run of the flow on the whole chip at the slow corner (1.08 V, 125 C) with 5% derates and
+from run metal-1's database and written again, unchanged, from final-7's. Each row below is one run of the flow on the whole chip at the slow corner (1.08 V, 125 C) with 5% derates and
 225 ps of setup uncertainty, func mode. Placement figures use ideal clocks and placement parasitics. Areas are
 standard cells without fill, with macros and pads left out.
 
@@ -304,3 +304,23 @@ standard cells without fill, with macros and pads left out.
      - clean
      - release 1.0 1,117,785, releases 1.1 and 1.2 1,124,068
      - :doc:`final_6`
+   * - final-7
+     - 1792aa5, fresh clone, make signoff (releases 1.0, 1.1 and 1.2); release 1.2's run of record
+     - whole sign-off of releases 1.0, 1.1 and 1.2 (SIGNOFF PASS each, record 19 of 19 each), release 1.2's own scripts passed
+     - release 1.0 +0.178, release 1.1 +0.127, release 1.2 +0.127 (sign-off)
+     - 0
+     - +0.045 (fast), each release
+     - 0
+     - clean
+     - release 1.0 1,117,785, releases 1.1 and 1.2 1,124,068
+     - :doc:`final_7`
+   * - release-5
+     - 1792aa5 (final-7's metal ECO database of release 1.2)
+     - the record of release 1.2's configuration renewed, then the release bars on it (SIGNOFF PASS)
+     - +0.127 (sign-off)
+     - 0
+     - +0.045 (fast)
+     - 0
+     - clean
+     - 1,124,068
+     - :doc:`release_5`

@@ -6,8 +6,9 @@ Each 128-chip spreading interval is despread by a streaming 128-point fast Walsh
 with the owning modem's complex gain and phase, sliced (QPSK to 64-QAM) and tracked per modem, and every
 decision leaves on the east edge as a 16-bit word to the MAC. The chip is one flat level: 70 pads, 14 SRAM
 macros and about 34,300 logic cells with 11,270 registers (release 1.0; release 1.1 adds 18 registers, 107
-gates and 28 clusters of spare cells, and release 1.2 rewires three of those spare cells in metal alone), with
-full scan in four staggered shift groups and memory BIST.
+gates and 28 clusters of spare cells, release 1.2 rewires three of those spare cells in metal alone, and release
+1.3 mends three host and output port faults in a functional ECO), with full scan in four staggered shift groups
+and memory BIST.
 
 ![routed chip: pads, the frame-buffer column on the west, state and map macros on the east](runs/layout.png)
 
@@ -25,7 +26,16 @@ another, over the region where wire was cut or added.
 |---|---|---|---|
 | 1.0 | the chip as specified | **signed off and released** (final-3, `signoff run --release` passed) | 457d8d6, tag `release-1.0` |
 | 1.1 | 1.0 with the capture overflow flag STATUS[6], made as a functional ECO on 1.0's routed database, with spare cells | **signed off and released** (final-5, the run of record: `make signoff` in a fresh clone of 7728791 passed both configurations' whole sign-off and every own script; `signoff run --release` passed, release-4) | 2299ba1, tag `release-1.1` (its build inputs are those of 7728791, which final-5 built) |
-| 1.2 | 1.1 with the divider held at 1 in scan mode and the scan select tree on the qualified enable, made as a metal-only ECO on 1.1's database with its spare cells | **built; not signed off by a run of record; not released**: one whole sign-off run (metal-1, on a copy of final-5's build folder) passed 30 checks and failed only `record`, for want of the configuration's rows, which were then recorded; final-6, `make signoff` in a fresh clone of d111360, rebuilt all three databases and passed releases 1.0's and 1.1's sign-off and release 1.2's own checks, but its sign-off of release 1.2 was killed for want of memory (mended in bc5c2e4); the same sign-off, run again by hand on final-6's database, passed (`SIGNOFF PASS scdma_demod_metal: 31 passed`, record 19 of 19); the run of record and `--release` are open | not tagged |
+| 1.2 | 1.1 with the divider held at 1 in scan mode and the scan select tree on the qualified enable, made as a metal-only ECO on 1.1's database with its spare cells | **signed off and released** (final-7, the run of record: `make signoff` in a fresh clone of 1792aa5 passed the whole sign-off of releases 1.0, 1.1 and 1.2 and every own script of release 1.2; `signoff run --release` passed, release-5) | 1792aa5, tag `release-1.2` |
+| 1.3 | 1.2 with a map write that never takes the current bank, an output port that a datapath reset stops only on `out_clk` edges, and a state access grant that a queued interval cannot deadlock, made as a functional ECO on 1.2's database | **built; not signed off; not released**: the ECO stage and a development sign-off run on a copy of final-7's build folder are in progress (section Release 1.3) | not tagged |
+
+Release 1.2's run of record is final-7 (runs/final_7.rst): `make signoff` in a fresh clone of commit 1792aa5
+with an empty build folder rebuilt releases 1.0 to 1.2, passed the whole sign-off of each (`SIGNOFF PASS
+scdma_demod: 30 passed`, `scdma_demod_eco: 31 passed`, `scdma_demod_metal: 31 passed`, `record` 19 of 19 each)
+and every own script of release 1.2, in 2 h 57 min. `signoff run --record` then wrote release 1.2's rows again
+from that database (no figure changed), and `signoff run signoff/scdma_demod_metal.toml --release` passed all 31
+checks (runs/release_5.rst). Release 1.2 is commit 1792aa5 (tag `release-1.2`); the records of final-7 and
+release-5 landed later. Nothing of release 1.2's sign-off is open.
 
 Release 1.1's run of record is final-5 (runs/final_5.rst): `make signoff` in a fresh clone of commit 7728791 with
 an empty build folder rebuilt release 1.0, signed it off (`SIGNOFF PASS scdma_demod: 30 passed`, `record` 19 of
@@ -181,17 +191,12 @@ released wire kept but for the plan's cuts, the stubs to pins that moved and the
   the qualified enable as the select source (and a broken copy that must fail), the select tree's timing at the
   scan procedure's lead, and the mask change list against release 1.1's GDS.
 
-State: **built; not signed off by a run of record; not released.** One whole sign-off run on a copy of final-5's build folder (run
-metal-1, runs/metal_1.rst) passed every check but `record`, which failed only because `runs/signoff.csv` had no row
-for the configuration; its rows were then recorded. Final-6 (runs/final_6.rst), `make signoff` in a fresh clone of
-d111360 with an empty build folder, rebuilt release 1.0 and release 1.1 byte for byte, passed both sign-offs with
-their record checks, rebuilt release 1.2's database byte for byte as metal-1's and passed every own check on it,
-but ran three sign-offs at once, and the out-of-memory killer stopped release 1.2's; make signoff now starts it
-once release 1.0's has ended (bc5c2e4). Run again by hand on final-6's database, release 1.2's sign-off passed all
-31 checks, its record check comparing with metal-1's rows (`SIGNOFF PASS scdma_demod_metal: 31 passed`), which is
-not a run of record. Release 1.2's run of record, `make signoff` in a fresh clone of the release
-commit with an empty build folder, is open: it takes about three hours and should start at the beginning of a
-session. Then `signoff run signoff/scdma_demod_metal.toml --record` and `--release`.
+State: **signed off and released** (commit 1792aa5, tag `release-1.2`). Its run of record is final-7
+(runs/final_7.rst), `make signoff` in a fresh clone of 1792aa5 with an empty build folder, which passed the whole
+sign-off of all three releases and every own script of release 1.2; `signoff run --release` then passed
+(runs/release_5.rst). Earlier runs: metal-1 (runs/metal_1.rst), a whole sign-off on a copy of final-5's build
+folder that failed only `record` for want of the configuration's rows, and final-6 (runs/final_6.rst), whose
+release 1.2 sign-off was killed for memory with three sign-offs side by side.
 
 Figures of run metal-1 (the stage, its sign-off and the own checks on final-5's release 1.1 database, at commit
 e6225a9's scripts and configuration; the select tree check and the goal at 12 rerouted nets at commit 1fdb343):
@@ -414,27 +419,24 @@ The project needs the installed tools of this machine: Yosys with its built-in s
 OpenROAD-flow-scripts with the IHP SG13G2 platform, Verilator 5, Icarus Verilog 13, KLayout, Python 3.11 with
 pytest, and `signoff` (the sign-off command, version 1.6d), which judges every result. Only a `SIGNOFF PASS`
 from `signoff run signoff/scdma_demod.toml` (release 1.0), `signoff run signoff/scdma_demod_eco.toml` (release
-1.1) or `signoff run signoff/scdma_demod_metal.toml` (release 1.2) is a sign-off.
+1.1), `signoff run signoff/scdma_demod_metal.toml` (release 1.2) or `signoff run signoff/scdma_demod_fix.toml`
+(release 1.3) is a sign-off.
 
 ## Test command
 
     bash .ci/run
 
 It installs pytest, runs the model tests, `signoff run --only lock,design,bench,mutants,coverage` on release 1.0's
-configuration, `signoff run --only lock,design,bench` on the configurations of release 1.1 and release 1.2 (each
+configuration, `signoff run --only lock,design,bench` on the configurations of releases 1.1, 1.2 and 1.3 (each
 bench on its patched copy of the RTL and bench), synthesis, the floorplan with pads, macros and power grid, scan
 flop swap, global placement, shift group assignment and chain stitching, detailed placement, the floorplan and scan
-check, and `signoff run --early` on the placed database. It passed in a fresh clone of commit bc5c2e4 with an empty
-HOME in 471 s (`ci: 7 passed, 0 failed`).
+check, and `signoff run --early` on the placed database, and prints `ci: 8 passed, 0 failed`.
 
 `make signoff` rebuilds release 1.0 from a clean checkout through the clock tree, repair in every mode, global
-and detailed routing, finish, ECO and GDS; runs release 1.1's ECO stage on that database while release 1.0's
-`signoff run signoff/scdma_demod.toml` runs beside it; runs release 1.2's metal ECO stage on release 1.1's
-database while release 1.1's `signoff run signoff/scdma_demod_eco.toml` runs beside it; then runs release 1.2's
-`signoff run signoff/scdma_demod_metal.toml` and ends with the own checks on release 1.2's database (`make
-metal-checks`). The record checks compare with the committed rows of `runs/signoff.csv`. Release 1.2's sign-off
-starts once release 1.0's has ended, since in final-6 (commit d111360, runs/final_6.rst) three sign-offs side by side
-ran out of the machine's 48 GiB and release 1.2's was killed. In final-6 release 1.0's flow took 49 min, release
-1.1's ECO stage 25 min and the metal stage 9 min; release 1.0's sign-off took about 70 min from the end of its flow,
-release 1.2's took 41 min alone in run metal-1, and its own checks about 30 min, so the whole should take about
-three hours. Release 1.1's run of record took 3 h 03 min (final-5, runs/final_5.rst).
+and detailed routing, finish, ECO and GDS, then release 1.1's ECO stage, release 1.2's metal ECO stage and
+release 1.3's ECO stage, each on the database before it; then it runs `signoff run signoff/scdma_demod_fix.toml`
+and the own checks on release 1.3's database (`make fix-checks`). `make signoff-releases` runs the sign-off of
+releases 1.0 to 1.2 and release 1.2's own checks, as final-7 did at commit 1792aa5 (2 h 57 min); it is outside
+`make signoff` and CI. Release 1.0's flow takes about 50 min, release 1.1's ECO stage 25 min, the metal stage
+5 min and release 1.3's ECO stage about 30 min, and one whole sign-off about 70 min with the kit's extra DRC rules,
+so `make signoff` should take about three hours.
