@@ -1472,7 +1472,7 @@ left without load. Its goals allow no released cell to move and no more cells to
 
 Random vectors leave the access grant's next state unchanged, since it differs from release 1.2's only while an
 interval is queued with the datapath otherwise idle, so the stage names ``host_state`` of ``modem_state`` for
-copying, and compares with 262,144 vectors so that a reused released net always has the new function. The patch
-changes 94 register and macro input pins: the 40 map macro request registers, the two ``host_state`` registers,
-and the holding and output registers of the output port, whose 34 reset pins move to the configuration reset. It
-copies 78 gates and sweeps 148 released gates.
+copying and copies its whole cone back to registers and ports, without reusing released nets. It compares the
+rest with 262,144 vectors. The patch changes 94 register input pins: the 40 map macro request registers, the two
+``host_state`` registers, and the holding and output registers of the output port, whose 34 reset pins move to
+the configuration reset. In run fix-1 it copied 138 gates and swept 159 released gates.

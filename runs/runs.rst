@@ -324,3 +324,13 @@ standard cells without fill, with macros and pads left out.
      - clean
      - 1,124,068
      - :doc:`release_5`
+   * - fix-1
+     - 91e8b0d (release 1.3's ECO stage on final-7's release 1.2 database, in a copy of its build folder)
+     - ECO stage (third database), whole sign-off (SIGNOFF FAIL: 29 passed, electrical on one fanout, record for want of rows), own scripts passed
+     - +0.127 (sign-off)
+     - 0
+     - +0.045 (fast)
+     - 0
+     - clean
+     - 1,124,382
+     - :doc:`fix_1`

@@ -76,6 +76,8 @@ except = [
   "place18350",
   "_46427_",
   "_46428_",
+  "_46468_",
+  "_45398_",
   "place18069",
   "place18065",
   "place18066",
@@ -138,6 +140,7 @@ except = [
   "hold23885",
   "hold23868",
   "place18568",
+  "_45397_",
   "place18309",
   "place17516",
   "_45029_",
@@ -151,6 +154,7 @@ except = [
   "_60042_",
   "_45356_",
   "_45352_",
+  "_45395_",
   "_60073_",
   "_60069_",
   "_60064_",
@@ -159,8 +163,15 @@ except = [
   "_60049_",
   "_60033_",
   "_61575_",
+  "_45394_",
+  "_45369_",
   "place17545",
   "hold23931",
+  "_45374_",
+  "_45368_",
+  "_45373_",
+  "_45367_",
+  "_45365_",
 ]
 reason = "the gates of the map request, output port and access grant cones that the functional patch replaced, swept once they drove nothing"
 
@@ -170,7 +181,7 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 148
+max = 159
 
 # pads have their own Liberty at each corner
 [[corner]]

@@ -18,7 +18,8 @@ in `runs/runs.rst`; `runs/routed.png` is the large picture of the routed chip, a
 release 1.1's ECO database from final-4 (byte-identical in final-5; `make eco-image`) with the spare cells in green
 and the other cells that the ECO added in yellow. `runs/metal_change.png` shows release 1.2's metal change from run
 metal-1 (`make metal-image`): the select branches and `shift_active` in one colour, the other rewired nets in
-another, over the region where wire was cut or added.
+another, over the region where wire was cut or added. `runs/fix_layout.png` shows release 1.3's ECO database from
+run fix-1 (`make fix-image`), with the 187 cells that the ECO added in yellow.
 
 ## Status
 
@@ -27,7 +28,7 @@ another, over the region where wire was cut or added.
 | 1.0 | the chip as specified | **signed off and released** (final-3, `signoff run --release` passed) | 457d8d6, tag `release-1.0` |
 | 1.1 | 1.0 with the capture overflow flag STATUS[6], made as a functional ECO on 1.0's routed database, with spare cells | **signed off and released** (final-5, the run of record: `make signoff` in a fresh clone of 7728791 passed both configurations' whole sign-off and every own script; `signoff run --release` passed, release-4) | 2299ba1, tag `release-1.1` (its build inputs are those of 7728791, which final-5 built) |
 | 1.2 | 1.1 with the divider held at 1 in scan mode and the scan select tree on the qualified enable, made as a metal-only ECO on 1.1's database with its spare cells | **signed off and released** (final-7, the run of record: `make signoff` in a fresh clone of 1792aa5 passed the whole sign-off of releases 1.0, 1.1 and 1.2 and every own script of release 1.2; `signoff run --release` passed, release-5) | 1792aa5, tag `release-1.2` |
-| 1.3 | 1.2 with a map write that never takes the current bank, an output port that a datapath reset stops only on `out_clk` edges, and a state access grant that a queued interval cannot deadlock, made as a functional ECO on 1.2's database | **built; not signed off; not released**: the ECO stage and a development sign-off run on a copy of final-7's build folder are in progress (section Release 1.3) | not tagged |
+| 1.3 | 1.2 with a map write that never takes the current bank, an output port that a datapath reset stops only on `out_clk` edges, and a state access grant that a queued interval cannot deadlock, made as a functional ECO on 1.2's database | **built; not signed off; not released**: development run fix-1 passed 29 sign-off checks and every own script, and failed `electrical` on one fanout (9 against 8) and `record` for want of rows; no run of record (section Release 1.3) | not tagged |
 
 Release 1.2's run of record is final-7 (runs/final_7.rst): `make signoff` in a fresh clone of commit 1792aa5
 with an empty build folder rebuilt releases 1.0 to 1.2, passed the whole sign-off of each (`SIGNOFF PASS
@@ -158,6 +159,85 @@ Known weaknesses that are not failing items:
   netlist.
 - The kit's DRC marks 867 recommended-rule markers (Pad.fR, metal exit length) where each bond pad meets its I/O
   cell; sign-off does not count them, since they lie inside the pad cells.
+
+## Release 1.3
+
+Release 1.3 mends three faults of releases 1.0 to 1.2 under ordinary host use (*scdma_demod specification*,
+section Release 1.3 host access and output port repairs):
+
+- A map write or MAP_WRITE with ACCESS_ADDRESS[9] set wrote the current bank, which lookups use; bit 9 now
+  chooses the bank of a read only.
+- A datapath reset cleared `out_valid` and `out_data` on any `core_clk` edge, half of them inside an `out_clk`
+  cycle; the holding and output registers now take the configuration reset, and the datapath reset reaches them
+  as data on timed paths, so the word on the port finishes its cycle, `out_valid` falls at the next rising
+  `out_clk` edge and `out_data` keeps its value.
+- A state access still waiting when an interval was handed over deadlocked with it until the queue count wrapped;
+  the grant now waits for `decode_busy`, which leaves a queued interval out.
+
+It is made as a functional ECO on release 1.2's final database.
+
+- `rtl/` and the stages of releases 1.0 to 1.2 stay as released. `eco_fix/rtl.patch` and `eco_fix/tb.patch` are
+  applied by make after the earlier patches to a copy (`build/fix/source`), which the configuration
+  `signoff/scdma_demod_fix.toml` names, with the same locked limits and common entries; its `[frozen]` table
+  starts from release 1.2's final database and keeps pins, pin order, outline and placement but for the swept
+  gates, and its goals allow no released cell to move and no more cells removed than the patch swept.
+- The stage (`make fix`, `eco_fix/fix.mk`) runs release 1.1's ECO scripts on release 1.2's database with settings
+  of its own: names of its own for added cells, no new spare grid, copied gates placed at the weighted centre of
+  their nets, released cells held at size and place while the repairs size the copied gates, and the access
+  grant's registers named for copying, since random vectors do not reach the state in which it differs.
+- The bench's capture overflow run is now `test=directed`: the 15 overflow tests and the three new tests
+  (`map_write_next_bank`, `datapath_reset_port`, `state_access_handover`), so the bench keeps twelve runs. Each
+  new test fails on release 1.2's RTL and passes on release 1.3's.
+- `make fix-checks` runs release 1.2's own checks less the mask change list, and `make fix-reset-path`, which
+  requires timed setup and hold paths from CONTROL[0] to the 17 output registers at three corners and their reset
+  pins on the configuration reset; it fails on release 1.2's database, as `make fix-reset-path-broken` requires.
+
+State: **built; not signed off; not released.** Release 1.3 has no run of record yet. Its development run fix-1
+(runs/fix_1.rst) ran the stage with the scripts of commit 91e8b0d on release 1.2's database as final-7 built it (a
+copy of final-7's build folder), then a whole sign-off of the configuration, whose swept list the commit that
+records the run brings up to date, and the own checks. Every check of the sign-off passed except `electrical`, and every own check passed:
+
+- `electrical` fails the fanout limit at one pin in func, bist, shift and capture: `u_core.u_modem_state.host_state[0]`
+  drives nine loads (at most eight), eight gates and the scan data pin of `u_alloc_map.host_write`. The copied
+  access grant cone added its loads, and the repair stage's fanout split, which counts violators with OpenSTA in
+  each mode session, reported none over the limit. The repair is a fanout split of that net, in the stage or as a
+  scripted ECO on the routed database, and a new sign-off run.
+- `record` has no rows for the configuration yet (`signoff run --record` writes them once the sign-off passes).
+- The run ended `SIGNOFF FAIL scdma_demod_fix (not signed off): 29 passed; failed: electrical, record`, with DRC
+  including the kit's extra rules clean (2,639 s) and LVS clean.
+
+Figures of run fix-1 (release 1.3's development run; release 1.2's from final-7):
+
+| target | limit | release 1.3 (fix-1) | release 1.2 (final-7) |
+|---|---|---|---|
+| whole sign-off of the configuration | SIGNOFF PASS | 29 checks passed; `electrical` failed (one fanout), `record` failed for want of rows | PASS, 31 checks |
+| frozen: pins, pin order, outline, placement but the swept gates | unchanged | 5 of 5 items; 159 released gates swept (at most 159), none moved | 11 of 11 (metal-only) |
+| equivalence with the resynthesized patched RTL, and with the RTL | every register | pass (`equiv` 6 of 6, `rtl` 6 of 6); the first two databases failed on `host_state` | pass |
+| bench on the patched RTL, gate-level on both netlists | every run passes | 17 of 17 items (12 runs), gatesim 24 of 24 | 17 of 17, 24 of 24 |
+| mutants, coverage | bars of the limits | pass (`mutants` 2 of 2, `coverage` 3 of 3; the survivors are release 1.2's four) | pass |
+| setup and hold, every mode and corner | no negative slack | +0.127 ns (func slow) and +0.045 ns (fast), as release 1.2 (`slack` 78 of 78) | +0.127, +0.045 |
+| slew, capacitance, fanout | none over | fanout 9 at `host_state[0]` (limit 8); slew and capacitance none over | none over |
+| reset path from CONTROL[0] to the 17 output registers | timed, positive slack | setup +0.723 ns slow, hold +0.873 ns fast; reset pins on the configuration reset | no path (fails, as the check requires) |
+| scan unloads after 2 and 3 reset edges, select tree at 10 ns | equal; no negative slack | equal in all 45,140 bits; +3.338 ns slow | the same |
+| memory BIST, four-state reset, hold buffers, utilization | pass, under limits | pass; pass; 1.40%; 52.03% | pass; pass; 1.41%; 52.02% |
+| static IR drop at 1.25x, own script | at most 2% | full 0.77%, shift 0.21% | 0.77%, 0.21% |
+
+
+Weaknesses of release 1.3, not failing items:
+
+- In zero-delay simulation the output registers see the new datapath reset on the edge at which it changes, so no
+  bench test catches a loss of the `&& datapath_rst_n` term of `out_valid`; the reset path check covers it on the
+  layout. The bench infers the phase of the reset from `out_clk` at the 24th `spi_sclk` edge and bounds the fall
+  of `out_valid` to ten core cycles, so a stop one cycle late would pass.
+- The second case of `state_access_handover` uses one fill lead (60 core cycles); on release 1.2 leads of 20 to
+  70 deadlock. Dropping `clearing`, `update_pending` or `~drained` from `decode_busy`, or the queue count from
+  `busy`, survives the bench (hand-made mutants; they overlap `tracking_idle`).
+- `map_write_next_bank` writes the same value to every current-bank entry, so it does not show which way a clash
+  between a host read and a lookup goes.
+- The ECO stage finds changed register inputs by random simulation; a change that only a rare state reaches must
+  be named (`--force`), and sign-off's equivalence checks are what catch a missed one, as they did on the first
+  database of release 1.3.
+- The stage's closing timing is compared with sign-off's by reading the reports, as for release 1.2.
 
 ## Release 1.2
 
@@ -430,7 +510,8 @@ It installs pytest, runs the model tests, `signoff run --only lock,design,bench,
 configuration, `signoff run --only lock,design,bench` on the configurations of releases 1.1, 1.2 and 1.3 (each
 bench on its patched copy of the RTL and bench), synthesis, the floorplan with pads, macros and power grid, scan
 flop swap, global placement, shift group assignment and chain stitching, detailed placement, the floorplan and scan
-check, and `signoff run --early` on the placed database, and prints `ci: 8 passed, 0 failed`.
+check, and `signoff run --early` on the placed database. It passed in a fresh clone of commit 91e8b0d with an empty
+HOME in 574 s (`ci: 8 passed, 0 failed`).
 
 `make signoff` rebuilds release 1.0 from a clean checkout through the clock tree, repair in every mode, global
 and detailed routing, finish, ECO and GDS, then release 1.1's ECO stage, release 1.2's metal ECO stage and
