@@ -109,15 +109,7 @@ ECO_GDS = $(eco_build)/final.gds
 eco-gds: $(ECO_GDS)
 
 $(ECO_GDS): $(eco_build)/final.odb $(call content,eco_gds,flow/gds.py flow/fill.py)
-	klayout -zz -r flow/gds.py -rd step=stream -rd design=$(eco_build)/final.def -rd top=$(DESIGN) \
-	  -rd layer_map=$(platform)/sg13g2.map -rd lefs="$(stream_lefs)" \
-	  -rd layouts="$(stream_layouts)" -rd out=$(eco_build)/final_stream.gds > $(eco_logs)/gds_stream.log 2>&1
-	read width height < $(eco_build)/die_size.txt && \
-	  $(kit_klayout) -r $(kit_scripts)/sealring.py -rd width=$$height -rd height=$$width \
-	  -rd output=$(eco_build)/sealring.gds > $(eco_logs)/gds_sealring.log 2>&1
-	klayout -zz -r flow/gds.py -rd step=seal -rd design=$(eco_build)/final_stream.gds \
-	  -rd ring=$(eco_build)/sealring.gds -rd out=$(eco_build)/final_sealed.gds > $(eco_logs)/gds_seal.log 2>&1
-	klayout -zz -r flow/fill.py -rd design=$(eco_build)/final_sealed.gds -rd out=$@ > $(eco_logs)/gds_fill.log 2>&1
+	$(call stream_seal_fill,$(eco_build),$(eco_logs),$@)
 
 eco: $(ECO_GDS) $(eco_build)/reports/timing.txt
 

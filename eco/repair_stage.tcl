@@ -290,8 +290,12 @@ if { [llength $moved] + [llength $resized] > 0 } {
     [lindex [concat $moved $resized] 0]"
 }
 
-# a session that changed nothing, or only nets that need no route, has no global routes to estimate from
-if { [dict size $changed] == 0 || [catch { estimate_parasitics -global_routing }] } {
+# a session that changed nothing, or only nets that need no route, has no global routes to estimate from; the
+# report after it then reads placement estimates for the changed nets, and says so
+if { [dict size $changed] == 0 || [catch { estimate_parasitics -global_routing } message] } {
+  if { [info exists message] } {
+    puts "$session: no global routes to estimate from ($message), placement estimates instead"
+  }
   estimate_parasitics -placement
 }
 foreach corner $corners {

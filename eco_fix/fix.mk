@@ -112,15 +112,7 @@ FIX_GDS = $(fix_build)/final.gds
 fix-gds: $(FIX_GDS)
 
 $(FIX_GDS): $(fix_build)/final.odb $(call content,fix_gds,flow/gds.py flow/fill.py)
-	klayout -zz -r flow/gds.py -rd step=stream -rd design=$(fix_build)/final.def -rd top=$(DESIGN) \
-	  -rd layer_map=$(platform)/sg13g2.map -rd lefs="$(stream_lefs)" \
-	  -rd layouts="$(stream_layouts)" -rd out=$(fix_build)/final_stream.gds > $(fix_logs)/gds_stream.log 2>&1
-	read width height < $(fix_build)/die_size.txt && \
-	  $(kit_klayout) -r $(kit_scripts)/sealring.py -rd width=$$height -rd height=$$width \
-	  -rd output=$(fix_build)/sealring.gds > $(fix_logs)/gds_sealring.log 2>&1
-	klayout -zz -r flow/gds.py -rd step=seal -rd design=$(fix_build)/final_stream.gds \
-	  -rd ring=$(fix_build)/sealring.gds -rd out=$(fix_build)/final_sealed.gds > $(fix_logs)/gds_seal.log 2>&1
-	klayout -zz -r flow/fill.py -rd design=$(fix_build)/final_sealed.gds -rd out=$@ > $(fix_logs)/gds_fill.log 2>&1
+	$(call stream_seal_fill,$(fix_build),$(fix_logs),$@)
 
 fix: $(FIX_GDS) $(fix_build)/reports/timing.txt $(fix_synth_home)/scdma_demod.v $(fix_spef)
 

@@ -127,15 +127,7 @@ METAL_GDS = $(metal_build)/final.gds
 metal-gds: $(METAL_GDS)
 
 $(METAL_GDS): $(metal_build)/final.odb $(call content,metal_gds,flow/gds.py flow/fill.py)
-	klayout -zz -r flow/gds.py -rd step=stream -rd design=$(metal_build)/final.def -rd top=$(DESIGN) \
-	  -rd layer_map=$(platform)/sg13g2.map -rd lefs="$(stream_lefs)" \
-	  -rd layouts="$(stream_layouts)" -rd out=$(metal_build)/final_stream.gds > $(metal_logs)/gds_stream.log 2>&1
-	read width height < $(metal_build)/die_size.txt && \
-	  $(kit_klayout) -r $(kit_scripts)/sealring.py -rd width=$$height -rd height=$$width \
-	  -rd output=$(metal_build)/sealring.gds > $(metal_logs)/gds_sealring.log 2>&1
-	klayout -zz -r flow/gds.py -rd step=seal -rd design=$(metal_build)/final_stream.gds \
-	  -rd ring=$(metal_build)/sealring.gds -rd out=$(metal_build)/final_sealed.gds > $(metal_logs)/gds_seal.log 2>&1
-	klayout -zz -r flow/fill.py -rd design=$(metal_build)/final_sealed.gds -rd out=$@ > $(metal_logs)/gds_fill.log 2>&1
+	$(call stream_seal_fill,$(metal_build),$(metal_logs),$@)
 
 metal: $(METAL_GDS) $(metal_build)/reports/compare.txt $(metal_build)/reports/timing.txt $(metal_synth_home)/scdma_demod.v \
   $(metal_spef)

@@ -67,17 +67,21 @@ stream_lefs = $(addprefix $(platform)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg
 stream_layouts = $(addprefix $(platform)/gds/,sg13g2_stdcell.gds sg13g2_io.gds bondpad_70x70.gds) \
   $(foreach master,$(sram_masters),$(srams)/gds/$(master).gds)
 
+# $(call stream_seal_fill,BUILD,LOGS,OUT): stream BUILD/final.def with the kit's views, add the seal ring and fill;
+# every release's database goes through the same steps
+stream_seal_fill = klayout -zz -r flow/gds.py -rd step=stream -rd design=$(1)/final.def -rd top=$(DESIGN) \
+	  -rd layer_map=$(platform)/sg13g2.map -rd lefs="$(stream_lefs)" \
+	  -rd layouts="$(stream_layouts)" -rd out=$(1)/final_stream.gds > $(2)/gds_stream.log 2>&1 && \
+	read width height < $(1)/die_size.txt && \
+	  $(kit_klayout) -r $(kit_scripts)/sealring.py -rd width=$$height -rd height=$$width \
+	  -rd output=$(1)/sealring.gds > $(2)/gds_sealring.log 2>&1 && \
+	klayout -zz -r flow/gds.py -rd step=seal -rd design=$(1)/final_stream.gds \
+	  -rd ring=$(1)/sealring.gds -rd out=$(1)/final_sealed.gds > $(2)/gds_seal.log 2>&1 && \
+	klayout -zz -r flow/fill.py -rd design=$(1)/final_sealed.gds -rd out=$(3) > $(2)/gds_fill.log 2>&1
+
 $(FINAL_GDS): $(FINAL_ODB) $(call content,gds,flow/gds.py flow/fill.py)
 	mkdir -p $(flow_logs)
-	klayout -zz -r flow/gds.py -rd step=stream -rd design=$(flow_build)/final.def -rd top=$(DESIGN) \
-	  -rd layer_map=$(platform)/sg13g2.map -rd lefs="$(stream_lefs)" \
-	  -rd layouts="$(stream_layouts)" -rd out=$(flow_build)/final_stream.gds > $(flow_logs)/gds_stream.log 2>&1
-	read width height < $(flow_build)/die_size.txt && \
-	  $(kit_klayout) -r $(kit_scripts)/sealring.py -rd width=$$height -rd height=$$width \
-	  -rd output=$(flow_build)/sealring.gds > $(flow_logs)/gds_sealring.log 2>&1
-	klayout -zz -r flow/gds.py -rd step=seal -rd design=$(flow_build)/final_stream.gds \
-	  -rd ring=$(flow_build)/sealring.gds -rd out=$(flow_build)/final_sealed.gds > $(flow_logs)/gds_seal.log 2>&1
-	klayout -zz -r flow/fill.py -rd design=$(flow_build)/final_sealed.gds -rd out=$@ > $(flow_logs)/gds_fill.log 2>&1
+	$(call stream_seal_fill,$(flow_build),$(flow_logs),$@)
 
 # the pictures need the GUI build, drawn offscreen
 final-image: $(FINAL_ODB)

@@ -203,6 +203,7 @@ records the run brings up to date, and the own checks. Every check of the sign-o
   each mode session, reported none over the limit. The repair is a fanout split of that net, in the stage or as a
   scripted ECO on the routed database, and a new sign-off run.
 - `record` has no rows for the configuration yet (`signoff run --record` writes them once the sign-off passes).
+- Both stand in `signoff/pending` with their figures, so that sign-off reports them as open items.
 - The run ended `SIGNOFF FAIL scdma_demod_fix (not signed off): 29 passed; failed: electrical, record`, with DRC
   including the kit's extra rules clean (2,639 s) and LVS clean.
 
