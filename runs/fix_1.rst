@@ -14,7 +14,17 @@ they connect to, func setup had read -2.585 ns after the patch (the map request 
 loads); placing each at the weighted centre of its nets gave -0.038 ns. The second database (commit 3cb2c19:
 ``holding_word`` in an always block of its own, so its multiplexer is not copied; ``--force`` on ``host_state``)
 failed ``equiv`` again on ``host_state``, because the forced cone had the simulated value of the released one and
-was mapped back to it. Commit 91e8b0d copies a forced cone whole to registers and ports.
+was mapped back to it. Commit 91e8b0d copies a forced cone whole to registers and ports. The sign-off's own lines
+on the first and second databases::
+
+    FAIL  equiv        5 of 6 items passed
+            fail registers: 2 of 11289 registers' next states differ from the synthesised netlist:
+            u_core.u_modem_state.host_state[0], u_core.u_modem_state.host_state[1]
+    FAIL  gatesim      23 of 24 items passed
+            fail final/test=directed: fails from seed1, seed2, seed3, ones: BENCH FAIL directed: 4 failures, after:
+            803739.8 ns: state_access_handover, reads at the hand-over: interval 1 left 0 words, expected 1024
+    FAIL  electrical   25 of 37 items passed   (first database only)
+            fail fanout/func/slow_1p08V_125C: 3 pins over; worst u_core.u_out_port.read_pointer[0]$_DFFE_PN0P_/Q 25 (at most 8)
 
 The third patch::
 

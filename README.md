@@ -207,7 +207,7 @@ records the run brings up to date, and the own checks. Every check of the sign-o
 - The run ended `SIGNOFF FAIL scdma_demod_fix (not signed off): 29 passed; failed: electrical, record`, with DRC
   including the kit's extra rules clean (2,639 s) and LVS clean.
 
-Figures of run fix-1 (release 1.3's development run; release 1.2's from final-7):
+Figures of run fix-1 (release 1.3's development run, the stage of commit 91e8b0d with the configuration of 5e69522; release 1.2's from final-7 at 1792aa5):
 
 | target | limit | release 1.3 (fix-1) | release 1.2 (final-7) |
 |---|---|---|---|
