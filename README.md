@@ -512,7 +512,7 @@ configuration, `signoff run --only lock,design,bench` on the configurations of r
 bench on its patched copy of the RTL and bench), synthesis, the floorplan with pads, macros and power grid, scan
 flop swap, global placement, shift group assignment and chain stitching, detailed placement, the floorplan and scan
 check, and `signoff run --early` on the placed database. It passed in a fresh clone of commit 91e8b0d with an empty
-HOME in 574 s (`ci: 8 passed, 0 failed`).
+HOME in 574 s, and in a fresh clone of 6a3558c in 491 s (`ci: 8 passed, 0 failed`).
 
 `make signoff` rebuilds release 1.0 from a clean checkout through the clock tree, repair in every mode, global
 and detailed routing, finish, ECO and GDS, then release 1.1's ECO stage, release 1.2's metal ECO stage and
