@@ -67,6 +67,20 @@ proc session_report { title } {
   puts $line
 }
 
+# whether an OpenSTA net is one of the patch's. The dictionary holds the database's names, which escape a bus
+# bit's brackets (host_state\[0\]) where OpenSTA's full name does not; a later ECO sets ECO_DB_NET_NAMES to look
+# nets up by the database's name, so that a patch net named after a bus bit is not passed over. Release 1.1's stage
+# ran without it and stays as it was.
+set db_net_names [expr { [info exists ::env(ECO_DB_NET_NAMES)] && $::env(ECO_DB_NET_NAMES) }]
+proc is_patch_net { net } {
+  if { $::db_net_names } {
+    set name [[sta::sta_to_db_net $net] getName]
+  } else {
+    set name [get_full_name $net]
+  }
+  return [dict exists $::patch_nets $name]
+}
+
 session_report "before"
 report_electrical "$session before"
 
@@ -85,7 +99,7 @@ proc patch_violators { } {
       continue
     }
     set net [get_nets -of_objects $pin]
-    if { ![dict exists $::patch_nets [get_full_name $net]] } {
+    if { ![is_patch_net $net] } {
       continue
     }
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -107,7 +121,7 @@ proc fanout_violators { } {
     if { $pin eq "" || [get_property $pin direction] ne "output" } {
       continue
     }
-    if { ![dict exists $::patch_nets [get_full_name [get_nets -of_objects $pin]]] } {
+    if { ![is_patch_net [get_nets -of_objects $pin]] } {
       continue
     }
     dict set drivers [get_full_name $pin] $pin

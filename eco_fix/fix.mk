@@ -40,7 +40,8 @@ $(fix_synth_home)/scdma_demod.v: $(call content,fix_synth,flow/config.mk flow/sy
 # the stage runs at a fixed thread count, since the router's result follows it
 FIX_THREADS := 8
 fix_env = FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(fix_build) RELEASE_BUILD=$(metal_build) \
-  FLOW_SDC=$(CURDIR)/constraints/flow.sdc CONSTRAINTS_DIR=$(CURDIR)/constraints THREADS=$(FIX_THREADS) ECO_SPARES=0 ECO_PREFIX=eco_fix ECO_PROTECT_RELEASED=1 ECO_PLACE_BY_NETS=1
+  FLOW_SDC=$(CURDIR)/constraints/flow.sdc CONSTRAINTS_DIR=$(CURDIR)/constraints THREADS=$(FIX_THREADS) ECO_SPARES=0 ECO_PREFIX=eco_fix ECO_PROTECT_RELEASED=1 ECO_PLACE_BY_NETS=1 \
+  ECO_DB_NET_NAMES=1
 
 # $(call run_fix_stage,SCRIPT,LOG,ENVIRONMENT): one OpenROAD session of the ECO
 run_fix_stage = mkdir -p $(fix_logs) $(fix_build)/reports && \
