@@ -163,3 +163,11 @@ fix-checks:
 fix-image: $(fix_build)/final.odb
 	FLOW_BUILD=$(fix_build) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui -exit eco/save_image.tcl > $(fix_logs)/save_image.log 2>&1
+
+# hand-off views of release 1.3's database, written and read back as release 1.0's are
+fix_views_args = VIEWS_BUILD=$(fix_build)/views VIEWS_ODB=$(fix_build)/final.odb VIEWS_GDS=$(FIX_GDS) \
+  VIEWS_STAMP=fix_views
+
+.PHONY: fix-views fix-views-test
+fix-views fix-views-test: fix-%:
+	$(MAKE) --no-print-directory $* $(fix_views_args)
