@@ -6,7 +6,8 @@ Runs
 ``signoff run --record`` of the figure checks (timing, layout and bench), against which later sign-off runs of each
 configuration compare. The first two sets were last written from final-5's databases, after final-5's own record
 checks had compared them with the rows of final-3 and final-4, and no figure changed. The third was first written
-from run metal-1's database and written again, unchanged, from final-7's. Each row below is one run of the flow on the whole chip at the slow corner (1.08 V, 125 C) with 5% derates and
+from run metal-1's database and written again, unchanged, from final-7's. Release 1.3's rows
+(``scdma_demod_fix``) were first written from run fix-2's database. Each row below is one run of the flow on the whole chip at the slow corner (1.08 V, 125 C) with 5% derates and
 225 ps of setup uncertainty, func mode. Placement figures use ideal clocks and placement parasitics. Areas are
 standard cells without fill, with macros and pads left out.
 
@@ -334,3 +335,13 @@ standard cells without fill, with macros and pads left out.
      - clean
      - 1,124,382
      - :doc:`fix_1`
+   * - fix-2
+     - 231d8af (release 1.3's repair stage and routing again on fix-1's patched database; rows recorded at the next commit)
+     - ECO stage, whole sign-off (29 passed; electrical failed only on a stale pending row), own scripts passed, record written
+     - +0.127 (sign-off)
+     - 0
+     - +0.045 (fast)
+     - 0
+     - clean
+     - 1,124,411
+     - :doc:`fix_2`

@@ -33,6 +33,23 @@ scdma_demod_eco,setup_slack_ns,0.126541
 scdma_demod_eco,synth_cells,42593
 scdma_demod_eco,timed_endpoints,97237
 scdma_demod_eco,wire_length_um,3.21747e+06
+scdma_demod_fix,bench_interval_cycles,2046
+scdma_demod_fix,bench_latency_ns,17590
+scdma_demod_fix,bench_load_end_ns,224008
+scdma_demod_fix,bench_load_start_ns,51213
+scdma_demod_fix,cell_area_um2,1.12441e+06
+scdma_demod_fix,core_area_um2,3.82477e+06
+scdma_demod_fix,die_area_um2,7.41524e+06
+scdma_demod_fix,excepted_endpoints,4656
+scdma_demod_fix,exceptions,22
+scdma_demod_fix,hold_slack_ns,0.044672
+scdma_demod_fix,max_delays_ns,47.512
+scdma_demod_fix,period_ns,7.512
+scdma_demod_fix,power_mw,152.407
+scdma_demod_fix,setup_slack_ns,0.126847
+scdma_demod_fix,synth_cells,42366
+scdma_demod_fix,timed_endpoints,97239
+scdma_demod_fix,wire_length_um,3.2364e+06
 scdma_demod_metal,bench_interval_cycles,2046
 scdma_demod_metal,bench_latency_ns,17590
 scdma_demod_metal,bench_load_end_ns,224008
