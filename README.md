@@ -28,7 +28,7 @@ run fix-1 (`make fix-image`), with the 187 cells that the ECO added in yellow.
 | 1.0 | the chip as specified | **signed off and released** (final-3, `signoff run --release` passed) | 457d8d6, tag `release-1.0` |
 | 1.1 | 1.0 with the capture overflow flag STATUS[6], made as a functional ECO on 1.0's routed database, with spare cells | **signed off and released** (final-5, the run of record: `make signoff` in a fresh clone of 7728791 passed both configurations' whole sign-off and every own script; `signoff run --release` passed, release-4) | 2299ba1, tag `release-1.1` (its build inputs are those of 7728791, which final-5 built) |
 | 1.2 | 1.1 with the divider held at 1 in scan mode and the scan select tree on the qualified enable, made as a metal-only ECO on 1.1's database with its spare cells | **signed off and released** (final-7, the run of record: `make signoff` in a fresh clone of 1792aa5 passed the whole sign-off of releases 1.0, 1.1 and 1.2 and every own script of release 1.2; `signoff run --release` passed, release-5) | 1792aa5, tag `release-1.2` |
-| 1.3 | 1.2 with a map write that never takes the current bank, an output port that a datapath reset stops only on `out_clk` edges, and a state access grant that a queued interval cannot deadlock, made as a functional ECO on 1.2's database | **built; not signed off; not released**: development run fix-1 passed 29 sign-off checks and every own script, and failed `electrical` on one fanout (9 against 8) and `record` for want of rows; no run of record (section Release 1.3) | not tagged |
+| 1.3 | 1.2 with a map write that never takes the current bank, an output port that a datapath reset stops only on `out_clk` edges, and a state access grant that a queued interval cannot deadlock, made as a functional ECO on 1.2's database | **built; not signed off; not released**: development run fix-2 passed every sign-off item of the design and every own script, and its rows are recorded; the run of record has not ended (section Release 1.3) | not tagged |
 
 Release 1.2's run of record is final-7 (runs/final_7.rst): `make signoff` in a fresh clone of commit 1792aa5
 with an empty build folder rebuilt releases 1.0 to 1.2, passed the whole sign-off of each (`SIGNOFF PASS
@@ -192,32 +192,26 @@ It is made as a functional ECO on release 1.2's final database.
   requires timed setup and hold paths from CONTROL[0] to the 17 output registers at three corners and their reset
   pins on the configuration reset; it fails on release 1.2's database, as `make fix-reset-path-broken` requires.
 
-State: **built; not signed off; not released.** Release 1.3 has no run of record yet. Its development run fix-1
-(runs/fix_1.rst) ran the stage with the scripts of commit 91e8b0d on release 1.2's database as final-7 built it (a
-copy of final-7's build folder), then a whole sign-off of the configuration, whose swept list the commit that
-records the run brings up to date, and the own checks. Every check of the sign-off passed except `electrical`, and every own check passed:
+State: **built; passes every sign-off item on a development run; not yet signed off by a run of record; not
+released.** Run fix-2 (runs/fix_2.rst) ran the stage's repairs and routing with the scripts of commit 231d8af on
+the patched database of run fix-1, then a whole sign-off of the configuration and the own checks: every sign-off
+item of the design passed, and the run ended `SIGNOFF FAIL` only on a pending row that nothing failed under any
+more, since removed. `signoff run --record` then wrote the configuration's rows from that database, and
+`signoff/pending` is empty. The run of record, `make signoff` in a fresh clone with an empty build folder, has not
+ended yet.
 
-- `electrical` fails the fanout limit at one pin in func, bist, shift and capture: `u_core.u_modem_state.host_state[0]`
-  drives nine loads (at most eight), eight gates and the scan data pin of `u_alloc_map.host_write`. The copied
-  access grant cone added its loads, and the repair stage's fanout split, which counts violators with OpenSTA in
-  each mode session, reported none over the limit. The repair is a fanout split of that net, in the stage or as a
-  scripted ECO on the routed database, and a new sign-off run.
-- `record` has no rows for the configuration yet (`signoff run --record` writes them once the sign-off passes).
-- Both stand in `signoff/pending` with their figures, so that sign-off reports them as open items.
-- The run ended `SIGNOFF FAIL scdma_demod_fix (not signed off): 29 passed; failed: electrical, record`, with DRC
-  including the kit's extra rules clean (2,639 s) and LVS clean.
+Figures of run fix-2 (release 1.3's development run, the stage of commit 231d8af; release 1.2's from final-7 at 1792aa5):
 
-Figures of run fix-1 (release 1.3's development run, the stage of commit 91e8b0d with the configuration of 5e69522; release 1.2's from final-7 at 1792aa5):
-
-| target | limit | release 1.3 (fix-1) | release 1.2 (final-7) |
+| target | limit | release 1.3 (fix-2) | release 1.2 (final-7) |
 |---|---|---|---|
-| whole sign-off of the configuration | SIGNOFF PASS | 29 checks passed; `electrical` failed (one fanout), `record` failed for want of rows | PASS, 31 checks |
+| whole sign-off of the configuration | SIGNOFF PASS | every item of the design passed (29 checks); `electrical` failed only on the stale pending row, `record` open for want of rows, both removed since | PASS, 31 checks |
 | frozen: pins, pin order, outline, placement but the swept gates | unchanged | 5 of 5 items; 159 released gates swept (at most 159), none moved | 11 of 11 (metal-only) |
-| equivalence with the resynthesized patched RTL, and with the RTL | every register | pass (`equiv` 6 of 6, `rtl` 6 of 6); the first two databases failed on `host_state` | pass |
+| equivalence with the resynthesized patched RTL, and with the RTL | every register | pass (`equiv` 6 of 6, `rtl` 6 of 6) | pass |
 | bench on the patched RTL, gate-level on both netlists | every run passes | 17 of 17 items (12 runs), gatesim 24 of 24 | 17 of 17, 24 of 24 |
 | mutants, coverage | bars of the limits | pass (`mutants` 2 of 2, `coverage` 3 of 3; the survivors are release 1.2's four) | pass |
 | setup and hold, every mode and corner | no negative slack | +0.127 ns (func slow) and +0.045 ns (fast), as release 1.2 (`slack` 78 of 78) | +0.127, +0.045 |
-| slew, capacitance, fanout | none over | fanout 9 at `host_state[0]` (limit 8); slew and capacitance none over | none over |
+| slew, capacitance, fanout | none over | none over (the patch's nets split behind 35 fanout buffers and one drive buffer) | none over |
+| DRC with the kit's extra rules, LVS | clean | clean (2,427 s), 26 of 26 | clean |
 | reset path from CONTROL[0] to the 17 output registers | timed, positive slack | setup +0.723 ns slow, hold +0.873 ns fast; reset pins on the configuration reset | no path (fails, as the check requires) |
 | scan unloads after 2 and 3 reset edges, select tree at 10 ns | equal; no negative slack | equal in all 45,140 bits; +3.338 ns slow | the same |
 | memory BIST, four-state reset, hold buffers, utilization | pass, under limits | pass; pass; 1.40%; 52.03% | pass; pass; 1.41%; 52.02% |
