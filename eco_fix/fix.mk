@@ -134,12 +134,18 @@ reset_path = mkdir -p $(2); status=0; \
     tail -n 1 $(2)/$$corner.txt 2>/dev/null || status=1; \
   done
 
-fix-reset-path:
+fix-reset-path: $(fix_spef)
 	$(call reset_path,$(FIX_DATABASE),$(FIX_CHECKS_BUILD)/reset_path); exit $$status
 
-# passes only when the check fails on release 1.2's database, whose output registers take the datapath reset
-fix-reset-path-broken:
-	$(call reset_path,$(metal_build),$(FIX_CHECKS_BUILD)/reset_path_broken); test $$status -ne 0
+# passes only when the check finds faults at every corner on release 1.2's database, whose output registers take
+# the datapath reset; a session that stops for another reason (a missing extraction, say) is no such finding
+fix-reset-path-broken: $(metal_spef)
+	$(call reset_path,$(metal_build),$(FIX_CHECKS_BUILD)/reset_path_broken); \
+	for corner in $(reset_path_corners); do \
+	  grep -qE "^reset path $$corner: [0-9]+ output registers, [1-9][0-9]* faults$$" \
+	    $(FIX_CHECKS_BUILD)/reset_path_broken/$$corner.txt 2>/dev/null \
+	    || { echo "reset path on release 1.2's database: no faults reported at the $$corner corner"; exit 1; }; \
+	done
 
 # own checks on release 1.3's database: release 1.2's set less the mask change list, which a change to the base
 # layers makes moot, and the reset path check with its failing case
