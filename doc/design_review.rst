@@ -424,7 +424,7 @@ database does not have.
        the run of record.
      - the run that records the rows and the run of record
      - rows recorded from run metal-1; final-6's record checks of releases 1.0 and 1.1 passed against their
-       rows, and release 1.2's run of record is open
+       rows, and final-7, release 1.2's run of record, passed its record check against them (19 of 19)
    * - M5
      - Each output is held to eight loads and the repaired trees fill their nets, so a tap can add a ninth load, and
        no buffer may be added.

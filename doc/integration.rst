@@ -8,7 +8,7 @@ west edge and decisions leave to the MAC on the east edge. The host's SPI port i
 clock, reset and test controls enter on the north edge. The function behind the ports is given in *scdma_demod
 specification*, and the ports, frames and registers in *scdma_demod interface*.
 
-The chip is signed off and released as 1.0 and as 1.1. Every figure names its run. Run final-3 is a ``make
+The chip is signed off and released as 1.0, 1.1, 1.2 and 1.3. Every figure names its run. Run final-3 is a ``make
 signoff`` of commit de20794 in a fresh clone, which sign-off passed in every check, and its final database is the
 one handed off as release 1.0. Run final-5, a ``make signoff`` of commit 7728791 in a fresh clone, rebuilt that
 database byte for byte, built release 1.1's ECO database on it, and passed both releases' sign-off and every own
@@ -17,7 +17,9 @@ integration-figures``, as described under Clock insertion.
 
 Release 1.1 adds a capture overflow flag, STATUS[6], made as a functional ECO on release 1.0's database. Every
 figure below is release 1.0's unless it is marked as release 1.1; the release 1.1 figures that differ are given
-at the end of Clock insertion and under Scan in release 1.1.
+at the end of Clock insertion and under Scan in release 1.1. Release 1.2 (final-7) changes scan mode only (Scan in
+release 1.2). Release 1.3 (final-8) mends three host and output port faults; what changes for the board, the
+host and the MAC is under Release 1.3.
 
 
 Pad ring
@@ -923,6 +925,32 @@ The sign-off power takes its activity from a simulation without cell delays, so 
 its IR analysis leaves out the pads' own current and the IOVDD and IOVSS nets. On final-3 the sign-off drop peaks
 in the middle of the core east of the frame-buffer column, farthest from the north and south supply pads, at
 (1,550, 1,640) um on VDD and (1,571, 1,644) um on VSS.
+
+
+Release 1.3
+===========
+
+Release 1.3 is a functional ECO on release 1.2's database (*scdma_demod specification*, section Release 1.3 host
+access and output port repairs). Its pads, pins, clocks, modes, chains and registers are release 1.2's. Three
+behaviours change:
+
+- A map write (MAP_WRITE, or ACCESS_CONTROL's map write) always goes to the next bank. ACCESS_ADDRESS[9] chooses
+  the bank of a map read only, so host software may leave it set between a read of the current bank and a write.
+- A datapath reset (CONTROL = 1, then 0) no longer cuts the word on the MAC port. The word on ``out_data`` finishes
+  its ``out_clk`` cycle, ``out_valid`` falls at the next rising ``out_clk`` edge, and ``out_data`` keeps its value.
+  The MAC sees only whole words, and no word after the reset belongs to an interval from before it.
+- A state access (read, write or fill) that waits while an interval is handed over is granted once no interval
+  is in decode and tracking is idle, within one interval, and the queued interval is decoded after it with every
+  word. In releases 1.0 to 1.2 such an access could wait until three more intervals had passed, and those
+  intervals left no word.
+
+``make integration-figures`` on final-8's database of release 1.3, with its views' SPEF, gave the pads, straps,
+chains and shift groups of release 1.2, the clock insertion of release 1.1 within 0.002 ns (10,985 gated flops at
+2.791 to 3.596 ns slow and 1.189 to 1.660 ns fast; the output registers at 3.158 to 3.177 ns and 1.230 to 1.239
+ns), and at the MAC a setup slack of +1.476 ns (``out_data[11]``, slow) and a hold slack of +0.492 ns
+(``out_data[15]``, fast), against +1.473 and +0.493 ns in release 1.0. The data change 4.897 to 5.689 ns (slow) and
+1.864 to 2.472 ns (fast) after ``out_clk`` rises at the pins. The ``adc_clk`` inputs' slacks are release 1.1's (+4.347 ns
+setup at the slow corner, +0.840 ns hold at the fast), and the SPI ports' are within 0.003 ns of release 1.0's. Its hand-off views are written by ``make fix-views`` into ``build/fix/views``.
 
 
 Hand-off views

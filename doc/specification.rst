@@ -1475,4 +1475,5 @@ interval is queued with the datapath otherwise idle, so the stage names ``host_s
 copying and copies its whole cone back to registers and ports, without reusing released nets. It compares the
 rest with 262,144 vectors. The patch changes 94 register input pins: the 40 map macro request registers, the two
 ``host_state`` registers, and the holding and output registers of the output port, whose 34 reset pins move to
-the configuration reset. In run fix-1 it copied 138 gates and swept 159 released gates.
+the configuration reset. In final-8 it copied 138 gates and swept 159 released gates, and the repairs put 36
+buffers on the patch's nets.

@@ -16,7 +16,7 @@ database name, so ``u_core.u_modem_state.host_state[0]`` is now among the nets s
     func slow/fast: 56 nets to route again
 
 The other five sessions added nothing. The ECO added 189 cells in all (138 copied gates, 35 fanout buffers, one
-drive buffer, 15 hold and repair buffers; fix-1: 187). Repairs took 245 s and routing 229 s. The stage's closing
+drive buffer, two setup repair buffers and 13 antenna diodes; fix-1: 187). Repairs took 245 s and routing 229 s. The stage's closing
 timing on its own extraction equals fix-1's::
 
     func slow: setup 0.127 ns, hold 0.205 ns       func fast: setup 4.591 ns, hold 0.045 ns

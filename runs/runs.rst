@@ -7,7 +7,7 @@ Runs
 configuration compare. The first two sets were last written from final-5's databases, after final-5's own record
 checks had compared them with the rows of final-3 and final-4, and no figure changed. The third was first written
 from run metal-1's database and written again, unchanged, from final-7's. Release 1.3's rows
-(``scdma_demod_fix``) were first written from run fix-2's database. Each row below is one run of the flow on the whole chip at the slow corner (1.08 V, 125 C) with 5% derates and
+(``scdma_demod_fix``) were first written from run fix-2's database and written again, unchanged, from final-8's. Each row below is one run of the flow on the whole chip at the slow corner (1.08 V, 125 C) with 5% derates and
 225 ps of setup uncertainty, func mode. Placement figures use ideal clocks and placement parasitics. Areas are
 standard cells without fill, with macros and pads left out.
 
@@ -345,3 +345,23 @@ standard cells without fill, with macros and pads left out.
      - clean
      - 1,124,411
      - :doc:`fix_2`
+   * - final-8
+     - 86c1cd7 fast-forwarded to fb18e03 before sign-off, fresh clone, make signoff; release 1.3's run of record
+     - releases 1.0 to 1.3 rebuilt, release 1.3's whole sign-off (SIGNOFF PASS, 31 checks, record 19 of 19), own scripts passed
+     - +0.127 (sign-off)
+     - 0
+     - +0.045 (fast)
+     - 0
+     - clean
+     - 1,124,411
+     - :doc:`final_8`
+   * - release-6
+     - fb18e03 (final-8's ECO database of release 1.3)
+     - the release bars on release 1.3's configuration (SIGNOFF PASS)
+     - +0.127 (sign-off)
+     - 0
+     - +0.045 (fast)
+     - 0
+     - clean
+     - 1,124,411
+     - :doc:`release_6`

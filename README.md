@@ -19,7 +19,7 @@ release 1.1's ECO database from final-4 (byte-identical in final-5; `make eco-im
 and the other cells that the ECO added in yellow. `runs/metal_change.png` shows release 1.2's metal change from run
 metal-1 (`make metal-image`): the select branches and `shift_active` in one colour, the other rewired nets in
 another, over the region where wire was cut or added. `runs/fix_layout.png` shows release 1.3's ECO database from
-run fix-1 (`make fix-image`), with the 187 cells that the ECO added in yellow.
+final-8 (`make fix-image`), with the 189 cells that the ECO added in yellow.
 
 ## Status
 
@@ -28,7 +28,18 @@ run fix-1 (`make fix-image`), with the 187 cells that the ECO added in yellow.
 | 1.0 | the chip as specified | **signed off and released** (final-3, `signoff run --release` passed) | 457d8d6, tag `release-1.0` |
 | 1.1 | 1.0 with the capture overflow flag STATUS[6], made as a functional ECO on 1.0's routed database, with spare cells | **signed off and released** (final-5, the run of record: `make signoff` in a fresh clone of 7728791 passed both configurations' whole sign-off and every own script; `signoff run --release` passed, release-4) | 2299ba1, tag `release-1.1` (its build inputs are those of 7728791, which final-5 built) |
 | 1.2 | 1.1 with the divider held at 1 in scan mode and the scan select tree on the qualified enable, made as a metal-only ECO on 1.1's database with its spare cells | **signed off and released** (final-7, the run of record: `make signoff` in a fresh clone of 1792aa5 passed the whole sign-off of releases 1.0, 1.1 and 1.2 and every own script of release 1.2; `signoff run --release` passed, release-5) | 1792aa5, tag `release-1.2` |
-| 1.3 | 1.2 with a map write that never takes the current bank, an output port that a datapath reset stops only on `out_clk` edges, and a state access grant that a queued interval cannot deadlock, made as a functional ECO on 1.2's database | **built; not signed off; not released**: development run fix-2 passed every sign-off item of the design and every own script, and its rows are recorded; the run of record has not ended (section Release 1.3) | not tagged |
+| 1.3 | 1.2 with a map write that never takes the current bank, an output port that a datapath reset stops only on `out_clk` edges, and a state access grant that a queued interval cannot deadlock, made as a functional ECO on 1.2's database | **signed off and released** (final-8, the run of record: `make signoff` in a fresh clone passed release 1.3's whole sign-off and every own script; `signoff run --release` passed, release-6) | fb18e03, tag `release-1.3` |
+
+Release 1.3's run of record is final-8 (runs/final_8.rst): `make signoff` in a fresh clone of commit 86c1cd7
+with an empty build folder, fast-forwarded to fb18e03 (run records, release 1.3's rows and an empty pending list,
+no file that a stage reads) before its sign-off, rebuilt releases 1.0 to 1.3 and passed release 1.3's whole
+sign-off (`SIGNOFF PASS scdma_demod_fix: 31 passed`, `record` 19 of 19 against run fix-2's rows) and every own
+script of release 1.3, in 2 h 27 min. Its databases of releases 1.1 and 1.2 are byte for byte final-7's.
+`signoff run --record` then left the rows unchanged, and `signoff run signoff/scdma_demod_fix.toml --release`
+passed all 31 checks (runs/release_6.rst). Release 1.3 is commit fb18e03 (tag `release-1.3`). One own check,
+`make fix-reset-path-broken`, passed in final-8 on a missing extraction of release 1.2's database rather than on
+faults; the head (commit 90e3b3c on) builds that extraction first and requires faults at every corner, and so
+mended it found 51 faults at each corner in final-8's folder. Nothing of release 1.3's sign-off is open.
 
 Release 1.2's run of record is final-7 (runs/final_7.rst): `make signoff` in a fresh clone of commit 1792aa5
 with an empty build folder rebuilt releases 1.0 to 1.2, passed the whole sign-off of each (`SIGNOFF PASS
@@ -192,31 +203,33 @@ It is made as a functional ECO on release 1.2's final database.
   requires timed setup and hold paths from CONTROL[0] to the 17 output registers at three corners and their reset
   pins on the configuration reset; it fails on release 1.2's database, as `make fix-reset-path-broken` requires.
 
-State: **built; passes every sign-off item on a development run; not yet signed off by a run of record; not
-released.** Run fix-2 (runs/fix_2.rst) ran the stage's repairs and routing with the scripts of commit 231d8af on
-the patched database of run fix-1, then a whole sign-off of the configuration and the own checks: every sign-off
-item of the design passed, and the run ended `SIGNOFF FAIL` only on a pending row that nothing failed under any
-more, since removed. `signoff run --record` then wrote the configuration's rows from that database, and
-`signoff/pending` is empty. The run of record, `make signoff` in a fresh clone with an empty build folder, has not
-ended yet.
+State: **signed off and released** (commit fb18e03, tag `release-1.3`). Its run of record is final-8
+(runs/final_8.rst), and release-6 passed the release bars on the same database (runs/release_6.rst).
 
-Figures of run fix-2 (release 1.3's development run, the stage of commit 231d8af; release 1.2's from final-7 at 1792aa5):
+- The repair stage splits every patch net over the fanout limit, bus bits included: it matches OpenSTA's nets to
+  the patch by their database names (`ECO_DB_NET_NAMES`, set for release 1.3 only), and in final-8 it put 35
+  fanout buffers and one drive buffer on the patch's nets.
+- `make fix-views` and `make fix-views-test` write and test release 1.3's hand-off views in `build/fix/views`
+  (section Hand-off views).
 
-| target | limit | release 1.3 (fix-2) | release 1.2 (final-7) |
+Figures of final-8 (release 1.3's run of record at fb18e03; release 1.2's from final-7 at 1792aa5):
+
+| target | limit | release 1.3 (final-8) | release 1.2 (final-7) |
 |---|---|---|---|
-| whole sign-off of the configuration | SIGNOFF PASS | every item of the design passed (29 checks); `electrical` failed only on the stale pending row, `record` open for want of rows, both removed since | PASS, 31 checks |
+| whole sign-off of the configuration | SIGNOFF PASS | PASS, 31 checks, record 19 of 19; release bars passed (release-6) | PASS, 31 checks |
 | frozen: pins, pin order, outline, placement but the swept gates | unchanged | 5 of 5 items; 159 released gates swept (at most 159), none moved | 11 of 11 (metal-only) |
 | equivalence with the resynthesized patched RTL, and with the RTL | every register | pass (`equiv` 6 of 6, `rtl` 6 of 6) | pass |
 | bench on the patched RTL, gate-level on both netlists | every run passes | 17 of 17 items (12 runs), gatesim 24 of 24 | 17 of 17, 24 of 24 |
 | mutants, coverage | bars of the limits | pass (`mutants` 2 of 2, `coverage` 3 of 3; the survivors are release 1.2's four) | pass |
 | setup and hold, every mode and corner | no negative slack | +0.127 ns (func slow) and +0.045 ns (fast), as release 1.2 (`slack` 78 of 78) | +0.127, +0.045 |
-| slew, capacitance, fanout | none over | none over (the patch's nets split behind 35 fanout buffers and one drive buffer) | none over |
-| DRC with the kit's extra rules, LVS | clean | clean (2,427 s), 26 of 26 | clean |
-| reset path from CONTROL[0] to the 17 output registers | timed, positive slack | setup +0.723 ns slow, hold +0.873 ns fast; reset pins on the configuration reset | no path (fails, as the check requires) |
+| slew, capacitance, fanout | none over | none over (`electrical` 37 of 37) | none over |
+| DRC with the kit's extra rules, LVS | clean | clean (2,485 s), 26 of 26 | clean |
+| cells added by the ECO | as needed | 189: 138 copied gates, 36 buffers on the patch's nets (35 fanout, one drive), two setup repair buffers, 13 antenna diodes | none (metal-only) |
+| reset path from CONTROL[0] to the 17 output registers | timed, positive slack | 0 faults at slow, typical and fast; release 1.2's database 51 faults at each corner | no path (fails, as the check requires) |
 | scan unloads after 2 and 3 reset edges, select tree at 10 ns | equal; no negative slack | equal in all 45,140 bits; +3.338 ns slow | the same |
 | memory BIST, four-state reset, hold buffers, utilization | pass, under limits | pass; pass; 1.40%; 52.03% | pass; pass; 1.41%; 52.02% |
 | static IR drop at 1.25x, own script | at most 2% | full 0.77%, shift 0.21% | 0.77%, 0.21% |
-
+| MAC port at the pins (integration figures, views' SPEF) | positive slack | setup +1.476 ns slow, hold +0.492 ns fast | +1.473, +0.493 (release 1.0, final-5) |
 
 Weaknesses of release 1.3, not failing items:
 
@@ -233,6 +246,11 @@ Weaknesses of release 1.3, not failing items:
   be named (`--force`), and sign-off's equivalence checks are what catch a missed one, as they did on the first
   database of release 1.3.
 - The stage's closing timing is compared with sign-off's by reading the reports, as for release 1.2.
+- Under release 1.1's settings the repair stage still matches OpenSTA's nets to the patch by OpenSTA's names, which
+  miss a net named after a bus bit; release 1.1's sign-off found no net over a limit, and the setting stays off
+  there so that release 1.1 rebuilds as released. A later ECO sets `ECO_DB_NET_NAMES`.
+- At the tag, `make fix-reset-path-broken` does not build release 1.2's extraction, and in a fresh `make signoff`
+  it passes because each session stops on the missing file (final-8); the head builds it and requires faults.
 
 ## Release 1.2
 
@@ -481,7 +499,10 @@ instances; SPEF at 1.1200 and 0.8800 of the typical corner's 497.2 pF), `make vi
 views, and the fast model's `spi_miso` rises from 2.53 ns (2.46 ns with the old scale), against 6.47 ns in the
 slow model. `make eco-views` and `make eco-views-test` do the same for release 1.1's ECO database, into
 `build/eco/views`; on final-5's ECO database every read-back passed (168,283 instances, SPEF at 1.1200 and 0.8800
-of 500.5 pF) and all seven broken views were caught.
+of 500.5 pF) and all seven broken views were caught. `make fix-views` and `make fix-views-test` do the same
+for release 1.3's database, into `build/fix/views`; on final-8's database every read-back passed (168,295
+instances, SPEF at 1.1200 and 0.8800 of the typical corner's 504.4 pF) and all seven broken views were caught.
+`make metal-views` writes release 1.2's views into `build/metal/views`; no run of it is recorded here.
 
 `make integration-figures` measures the integration manual's figures (pads, clock insertion, forwarded clock,
 pin slacks, scan enable tree) on the final database, one corner per OpenSTA session; with `FIGURES_VIEWS` it reads
@@ -505,8 +526,8 @@ It installs pytest, runs the model tests, `signoff run --only lock,design,bench,
 configuration, `signoff run --only lock,design,bench` on the configurations of releases 1.1, 1.2 and 1.3 (each
 bench on its patched copy of the RTL and bench), synthesis, the floorplan with pads, macros and power grid, scan
 flop swap, global placement, shift group assignment and chain stitching, detailed placement, the floorplan and scan
-check, and `signoff run --early` on the placed database. It passed in a fresh clone of commit 91e8b0d with an empty
-HOME in 574 s, and in a fresh clone of 6a3558c in 491 s (`ci: 8 passed, 0 failed`).
+check, and `signoff run --early` on the placed database. It passed in a fresh clone of commit 65f14a5 with an empty
+HOME in 528 s (`ci: 8 passed, 0 failed`).
 
 `make signoff` rebuilds release 1.0 from a clean checkout through the clock tree, repair in every mode, global
 and detailed routing, finish, ECO and GDS, then release 1.1's ECO stage, release 1.2's metal ECO stage and
@@ -514,5 +535,5 @@ release 1.3's ECO stage, each on the database before it; then it runs `signoff r
 and the own checks on release 1.3's database (`make fix-checks`). `make signoff-releases` runs the sign-off of
 releases 1.0 to 1.2 and release 1.2's own checks, as final-7 did at commit 1792aa5 (2 h 57 min); it is outside
 `make signoff` and CI. Release 1.0's flow takes about 50 min, release 1.1's ECO stage 25 min, the metal stage
-5 min and release 1.3's ECO stage about 30 min, and one whole sign-off about 70 min with the kit's extra DRC rules,
-so `make signoff` should take about three hours.
+5 min and release 1.3's ECO stage about 17 min, and one whole sign-off about 70 min with the kit's extra DRC rules; in
+final-8 `make signoff` took 2 h 27 min.
