@@ -75,7 +75,9 @@ fail on release 1.2's database, passed because that database had no extraction i
 longer extracts release 1.2), so each session stopped on a missing SPEF file. Commit 90e3b3c makes the target
 build release 1.2's extraction first and require reported faults at every corner; run in the same folder at that
 commit, it found 51 faults at each corner and passed, ``make fix-reset-path`` passed again, and with the
-extraction left out (a folder with the database alone) the mended target failed, as it must.
+extraction left out (a folder with the database alone) the mended target failed, as it must. At commit 7502f6e
+``make fix-checks`` ran again in the same folder and every own check passed (exit 0), the mended target with 51
+faults at each corner.
 
 After the run, in the same folder: ``make fix-views`` passed every read-back (abstract of 54 pins, west 27, east
 22, south 10, north 11; 168,295 instances; SPEF at 1.1200 and 0.8800 of the typical corner's 504.4 pF),

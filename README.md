@@ -39,7 +39,8 @@ script of release 1.3, in 2 h 27 min. Its databases of releases 1.1 and 1.2 are 
 passed all 31 checks (runs/release_6.rst). Release 1.3 is commit fb18e03 (tag `release-1.3`). One own check,
 `make fix-reset-path-broken`, passed in final-8 on a missing extraction of release 1.2's database rather than on
 faults; the head (commit 90e3b3c on) builds that extraction first and requires faults at every corner, and so
-mended it found 51 faults at each corner in final-8's folder. Nothing of release 1.3's sign-off is open.
+mended it found 51 faults at each corner in final-8's folder, where `make fix-checks` at commit 7502f6e then
+passed every own check. Nothing of release 1.3's sign-off is open.
 
 Release 1.2's run of record is final-7 (runs/final_7.rst): `make signoff` in a fresh clone of commit 1792aa5
 with an empty build folder rebuilt releases 1.0 to 1.2, passed the whole sign-off of each (`SIGNOFF PASS
@@ -526,8 +527,8 @@ It installs pytest, runs the model tests, `signoff run --only lock,design,bench,
 configuration, `signoff run --only lock,design,bench` on the configurations of releases 1.1, 1.2 and 1.3 (each
 bench on its patched copy of the RTL and bench), synthesis, the floorplan with pads, macros and power grid, scan
 flop swap, global placement, shift group assignment and chain stitching, detailed placement, the floorplan and scan
-check, and `signoff run --early` on the placed database. It passed in a fresh clone of commit 65f14a5 with an empty
-HOME in 528 s (`ci: 8 passed, 0 failed`).
+check, and `signoff run --early` on the placed database. It passed in fresh clones of commits 65f14a5 (528 s) and 7502f6e
+(about nine minutes) with an empty HOME (`ci: 8 passed, 0 failed`).
 
 `make signoff` rebuilds release 1.0 from a clean checkout through the clock tree, repair in every mode, global
 and detailed routing, finish, ECO and GDS, then release 1.1's ECO stage, release 1.2's metal ECO stage and
