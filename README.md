@@ -240,7 +240,11 @@ Weaknesses of release 1.3, not failing items:
   of `out_valid` to ten core cycles, so a stop one cycle late would pass.
 - The second case of `state_access_handover` uses one fill lead (60 core cycles); on release 1.2 leads of 20 to
   70 deadlock. Dropping `clearing`, `update_pending` or `~drained` from `decode_busy`, or the queue count from
-  `busy`, survives the bench (hand-made mutants; they overlap `tracking_idle`).
+  `busy`, survives the bench (hand-made mutants; they overlap `tracking_idle`). Read in the RTL for `clearing`
+  alone: tracking's idle flag is low from the cycle in which `clear_request` rises until its engine ends the
+  clear, and `clearing` falls one cycle after `clear_done`, so without it the grant can come at most one cycle
+  earlier, at the end of a clear. No test places an access there, and whether a port can show that cycle was not
+  settled; the other three were not analysed.
 - `map_write_next_bank` writes the same value to every current-bank entry, so it does not show which way a clash
   between a host read and a lookup goes.
 - The ECO stage finds changed register inputs by random simulation; a change that only a rare state reaches must
