@@ -125,9 +125,11 @@ reset_path_corners = slow typ fast
 
 .PHONY: fix-reset-path fix-reset-path-broken
 
-# $(call reset_path,DATABASE,FOLDER)
+# $(call reset_path,DATABASE,FOLDER); each corner's report is removed first, so that a session that stops before
+# writing its own leaves no earlier report to be read
 reset_path = mkdir -p $(2); status=0; \
   for corner in $(reset_path_corners); do \
+    rm -f $(2)/$$corner.txt; \
     FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(1) CONSTRAINTS_DIR=$(CURDIR)/constraints RESET_PATH_CORNER=$$corner \
       RESET_PATH_REPORT=$(2)/$$corner.txt openroad -no_init -exit eco_fix/reset_path.tcl > $(2)/$$corner.log 2>&1 \
       || { tail -n 2 $(2)/$$corner.log; status=1; }; \

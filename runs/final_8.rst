@@ -77,7 +77,11 @@ build release 1.2's extraction first and require reported faults at every corner
 commit, it found 51 faults at each corner and passed, ``make fix-reset-path`` passed again, and with the
 extraction left out (a folder with the database alone) the mended target failed, as it must. At commit 7502f6e
 ``make fix-checks`` ran again in the same folder and every own check passed (exit 0), the mended target with 51
-faults at each corner.
+faults at each corner. A further gap, found by reading the diff afterwards: the reset path sessions left each
+corner's report in place, so a session that stopped before writing its own let the target read an earlier one.
+With the reports of this folder copied into a scratch folder and the extraction left out, the target at 003a3a6
+passed; with each report removed before its session (the next commit), it failed there and passed again on
+final-8's database with 51 faults at each corner, and ``make fix-reset-path`` passed.
 
 After the run, in the same folder: ``make fix-views`` passed every read-back (abstract of 54 pins, west 27, east
 22, south 10, north 11; 168,295 instances; SPEF at 1.1200 and 0.8800 of the typical corner's 504.4 pF),

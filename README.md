@@ -255,7 +255,8 @@ Weaknesses of release 1.3, not failing items:
   miss a net named after a bus bit; release 1.1's sign-off found no net over a limit, and the setting stays off
   there so that release 1.1 rebuilds as released. A later ECO sets `ECO_DB_NET_NAMES`.
 - At the tag, `make fix-reset-path-broken` does not build release 1.2's extraction, and in a fresh `make signoff`
-  it passes because each session stops on the missing file (final-8); the head builds it and requires faults.
+  it passes because each session stops on the missing file (final-8); the head builds it, requires faults and
+  removes each corner's report before its session, so that an earlier report is never read.
 
 ## Release 1.2
 
