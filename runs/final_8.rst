@@ -79,7 +79,7 @@ extraction left out (a folder with the database alone) the mended target failed,
 ``make fix-checks`` ran again in the same folder and every own check passed (exit 0), the mended target with 51
 faults at each corner. A further gap, found by reading the diff afterwards: the reset path sessions left each
 corner's report in place, so a session that stopped before writing its own let the target read an earlier one.
-With the reports of this folder copied into a scratch folder and the extraction left out, the target at 003a3a6
+With the reports of this folder copied into a scratch folder and the extraction left out, the target at 7502f6e
 passed; with each report removed before its session (the next commit), it failed there and passed again on
 final-8's database with 51 faults at each corner, and ``make fix-reset-path`` passed.
 
