@@ -936,9 +936,14 @@ behaviours change:
 
 - A map write (MAP_WRITE, or ACCESS_CONTROL's map write) always goes to the next bank. ACCESS_ADDRESS[9] chooses
   the bank of a map read only, so host software may leave it set between a read of the current bank and a write.
+  In releases 1.0 to 1.2 a single map write or MAP_WRITE with ACCESS_ADDRESS[9] set goes to the current bank, so
+  host software for those releases clears bit 9 before it writes.
 - A datapath reset (CONTROL = 1, then 0) no longer cuts the word on the MAC port. The word on ``out_data`` finishes
   its ``out_clk`` cycle, ``out_valid`` falls at the next rising ``out_clk`` edge, and ``out_data`` keeps its value.
-  The MAC sees only whole words, and no word after the reset belongs to an interval from before it.
+  The MAC sees only whole words, and no word after the reset belongs to an interval from before it. In releases
+  1.0 to 1.2 ``out_valid`` and ``out_data`` fall to 0 on the ``core_clk`` edge at which the reset acts, which can
+  be in the middle of an ``out_clk`` cycle, so a MAC attached to those releases ignores the port from the CONTROL
+  write until ``out_valid`` is low.
 - A state access (read, write or fill) that waits while an interval is handed over is granted once no interval
   is in decode and tracking is idle, within one interval, and the queued interval is decoded after it with every
   word. In releases 1.0 to 1.2 such an access could wait until three more intervals had passed, and those

@@ -364,8 +364,7 @@ An access runs from the write that starts it until it is done, and STATUS[1] is 
   bit 2 chooses a write or a read of the entry at ACCESS_ADDRESS. Target 3 starts nothing and sets the access
   error.
 * Map writes and fills always go to the next bank. A map read goes to the current bank when ACCESS_ADDRESS[9] is
-  1 and to the next bank otherwise. In releases 1.0 to 1.2 a single map write or MAP_WRITE with ACCESS_ADDRESS[9]
-  set goes to the current bank, so a host of those releases clears bit 9 before it writes. A read loads DATA0 (map) or DATA0 to DATA3 (state), then sets ready.
+  1 and to the next bank otherwise. A read loads DATA0 (map) or DATA0 to DATA3 (state), then sets ready.
 * Starting any access clears ready.
 * A map write or fill while commit is pending is refused. It clears ready, and MAP_WRITE still loads DATA0, but
   nothing is written to the map, the access error is set and MAP_WRITE does not increment the address.
@@ -519,9 +518,7 @@ Where requests meet
    * - Host state access (read, write or fill) during a decode, a frame-end update or an accumulator clear
      - Waits until no interval is in decode, no frame-end update or clear is pending and tracking is idle, at
        most one interval. An interval handed over meanwhile waits in the queue, and its decode follows the
-       access. The result is as if the access came after the frame-end update. In releases 1.0 to 1.2 an access
-       still waiting when an interval is handed over stops both until three more intervals are handed over,
-       which leave no word.
+       access. The result is as if the access came after the frame-end update.
    * - Host state write to a modem whose accumulator update is in flight
      - Cannot happen, because the host access waits for tracking to be idle.
    * - Back-to-back decisions of one modem, at any distance
@@ -591,13 +588,12 @@ Resets in mid-traffic
    * - datapath (CONTROL[0])
      - The interval in decode is abandoned. Words already sent are a prefix of that interval's words, and the
        rest are lost. The word on the port finishes its out_clk cycle, out_valid falls at the next rising out_clk
-       edge and stays low while the reset is held, and out_data keeps its last value. In releases 1.0 to 1.2
-       out_valid and out_data fall to 0 on the core_clk edge at which the reset acts, which can be in the middle
-       of an out_clk cycle, so the MAC must ignore the port from the CONTROL write until out_valid is low. Capture is reset with it. The maps, commit,
-       banks, registers and state contents are kept. The hop seed in use returns to 0. An accumulator update in
-       flight is lost. A frame-end update in flight stops, and the modems that it has written, from modem 0
-       upwards, keep their new word 0. The accumulators are cleared right after the reset is released, and a
-       host state access that is already waiting then goes first. STATUS[6] and any clear of it are cleared.
+       edge and stays low while the reset is held, and out_data keeps its last value. Capture is reset with it. The
+       maps, commit, banks, registers and state contents are kept. The hop seed in use returns to 0. An
+       accumulator update in flight is lost. A frame-end update in flight stops, and the modems that it has
+       written, from modem 0 upwards, keep their new word 0. The accumulators are cleared right after the reset
+       is released, and a host state access that is already waiting then goes first. STATUS[6] and any clear of
+       it are cleared.
      - The reset is released in the core at most eight core cycles after the last bit of the CONTROL write. A
        sample with adc_sync and adc_frame on the fourth rising adc_clk edge after that release, or later, starts
        the first interval. Host map and state accesses are granted during and right after the reset. Word 1

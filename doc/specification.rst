@@ -381,7 +381,8 @@ to 19,990 ns, which leaves 10 ns for the input and output pads.
 
 Throughput is set by the output port at one word every two core cycles. The first and last words of a fully
 allocated interval leave 2,046 cycles apart, against the 3,328 cycles of an interval. The decisions of one
-interval end about 1,130 cycles before the next interval's first advance. That gap holds the frame-end update,
+interval end about 1,020 cycles before the next interval's first advance in the chip, and about 1,140 cycles with
+two pipes. That gap holds the frame-end update,
 which needs at least 512 cycles (one read and one write of each modem on each state SRAM), and any host state
 access. If they take longer, the next interval starts later and its latency grows by the same amount.
 
