@@ -1403,9 +1403,11 @@ waits for a map read.
 Verification of release 1.3
 ---------------------------
 
-The bench of release 1.3 adds three tests to the directed run (``+test=directed``), which also runs the fifteen
-capture overflow tests, so the bench keeps twelve runs. Each new test fails on release 1.2's RTL and passes on
-release 1.3's, and the sign-off command runs them on the RTL and on both netlists.
+The bench of release 1.3 adds four tests to the directed run (``+test=directed``), which also runs the fifteen
+capture overflow tests, so the bench keeps twelve runs. The first three fail on release 1.2's RTL and pass on
+release 1.3's. The fourth passes on both: it holds the access grant to the drain of the decode, which release 1.3
+takes over from release 1.2, and it fails on the RTL with ``~drained`` left out of ``decode_busy``. The sign-off
+command runs all four on the RTL and on both netlists.
 
 .. list-table:: Tests of release 1.3
    :header-rows: 1
@@ -1427,6 +1429,11 @@ release 1.3's, and the sign-off command runs them on the RTL and on both netlist
      - State reads swept across the hand-over of an interval in steps of one core cycle, and a state fill that
        delays a frame's interval followed by a state read in its decode. Every access completes within one
        interval and every interval leaves all 1,024 words.
+   * - ``state_write_after_decisions``
+     - Only mini-slot 61 of channel 7 is allocated, so the interval's last decision (code 122 at hop 0) follows 31
+       decisions that update no modem. A write of state word 1 of its owner, issued during the decode, is seen
+       done only once both of the interval's words have left, and a read of word 1 then returns the written
+       value, so the write came after the last accumulator update.
 
 In zero-delay simulation the output registers take the new ``datapath_rst_n`` on the edge at which it changes, so
 the gating term of ``out_valid`` is not seen at the ports and the tests accept a fall at that edge. The own check

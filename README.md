@@ -197,9 +197,11 @@ It is made as a functional ECO on release 1.2's final database.
   of its own: names of its own for added cells, no new spare grid, copied gates placed at the weighted centre of
   their nets, released cells held at size and place while the repairs size the copied gates, and the access
   grant's registers named for copying, since random vectors do not reach the state in which it differs.
-- The bench's capture overflow run is now `test=directed`: the 15 overflow tests and the three new tests
-  (`map_write_next_bank`, `datapath_reset_port`, `state_access_handover`), so the bench keeps twelve runs. Each
-  new test fails on release 1.2's RTL and passes on release 1.3's.
+- The bench's capture overflow run is now `test=directed`: the 15 overflow tests and four new tests
+  (`map_write_next_bank`, `datapath_reset_port`, `state_access_handover`, `state_write_after_decisions`), so the
+  bench keeps twelve runs. The first three fail on release 1.2's RTL and pass on release 1.3's. The fourth, added
+  after the release, passes on both and catches a grant that leaves out the decode's drain (below); the release
+  1.3 tag's bench has the first three only.
 - `make fix-checks` runs release 1.2's own checks less the mask change list, and `make fix-reset-path`, which
   requires timed setup and hold paths from CONTROL[0] to the 17 output registers at three corners and their reset
   pins on the configuration reset; it fails on release 1.2's database, as `make fix-reset-path-broken` requires.
@@ -239,12 +241,23 @@ Weaknesses of release 1.3, not failing items:
   layout. The bench infers the phase of the reset from `out_clk` at the 24th `spi_sclk` edge and bounds the fall
   of `out_valid` to ten core cycles, so a stop one cycle late would pass.
 - The second case of `state_access_handover` uses one fill lead (60 core cycles); on release 1.2 leads of 20 to
-  70 deadlock. Dropping `clearing`, `update_pending` or `~drained` from `decode_busy`, or the queue count from
-  `busy`, survives the bench (hand-made mutants; they overlap `tracking_idle`). Read in the RTL for `clearing`
-  alone: tracking's idle flag is low from the cycle in which `clear_request` rises until its engine ends the
-  clear, and `clearing` falls one cycle after `clear_done`, so without it the grant can come at most one cycle
-  earlier, at the end of a clear. No test places an access there, and whether a port can show that cycle was not
-  settled; the other three were not analysed.
+  70 deadlock.
+- Hand-made mutants of the access grant, each run through the twelve bench runs on the RTL in a scratch copy:
+  dropping `~drained` from `decode_busy` is caught by `state_write_after_decisions` (the write then lands before the
+  update of the interval's last decision, which follows a run of decisions that update no modem and in that test
+  reaches tracking 12 cycles after it leaves the decode). Three survive: dropping `clearing` or `update_pending`
+  from `decode_busy`, or the queue count from `busy`. Read in the RTL, each moves one grant one core cycle earlier
+  and changes no data. Without `clearing`, a state access waiting through the clear after a datapath reset is
+  granted in the cycle in which `clear_done` is high, after the clear's last write (a clear at a frame start runs
+  with the interval, which holds `running` high). Without `update_pending`, it is granted in the cycle in which
+  `frame_update_done` is high, after the update's last write; the frame's last decision reaches tracking within the
+  32-cycle drain, so no earlier cycle opens. Without the queue count, a current-bank map read is issued in the cycle
+  in which a queued interval starts (otherwise an interval stays queued with `decode_busy` low only behind a state
+  access, beside which no map read runs, since the host runs one access at a time), and returns the bank as it was
+  before that interval's frame start, as a read one cycle earlier does. At the ports each shows only as an access,
+  or an interval queued behind it, ending one core cycle earlier, or as the boundary between reads answered before
+  and after a hand-over moving by one cycle. The specification fixes neither to the cycle and no bench test measures
+  them so; they are argued, not proved.
 - `map_write_next_bank` writes the same value to every current-bank entry, so it does not show which way a clash
   between a host read and a lookup goes.
 - The ECO stage finds changed register inputs by random simulation; a change that only a rare state reaches must
