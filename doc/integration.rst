@@ -1005,7 +1005,9 @@ then fails. ``make views`` ran on release 1.0's database of final-5 (the same da
 read-back passing (the fast SPEF at 0.8800 and the slow at 1.1200 of the typical corner's capacitance), and ``make
 views-test`` caught all seven broken views there, the seventh a fast SPEF at the old 0.786 scale. ``make
 eco-views`` and ``make eco-views-test`` write and test the same views of release 1.1's ECO database in
-``build/eco/views``.
+``build/eco/views``, and ``make metal-views`` and ``make metal-views-test`` those of release 1.2's database in
+``build/metal/views``; on final-8's rebuild of release 1.2's database every read-back passed and all seven broken
+views were caught.
 
 
 Rules the chip relies on

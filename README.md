@@ -521,7 +521,10 @@ slow model. `make eco-views` and `make eco-views-test` do the same for release 1
 of 500.5 pF) and all seven broken views were caught. `make fix-views` and `make fix-views-test` do the same
 for release 1.3's database, into `build/fix/views`; on final-8's database every read-back passed (168,295
 instances, SPEF at 1.1200 and 0.8800 of the typical corner's 504.4 pF) and all seven broken views were caught.
-`make metal-views` writes release 1.2's views into `build/metal/views`; no run of it is recorded here.
+`make metal-views` and `make metal-views-test` do the same for release 1.2's database, into `build/metal/views`; on
+final-8's rebuild of it (whose DEF and netlist equal final-7's), with its GDS streamed by `make metal-gds` at commit
+85d6934, every read-back passed (168,283 instances, SPEF at 1.1200 and 0.8800 of the typical corner's 500.6 pF) and
+all seven broken views were caught.
 
 `make integration-figures` measures the integration manual's figures (pads, clock insertion, forwarded clock,
 pin slacks, scan enable tree) on the final database, one corner per OpenSTA session; with `FIGURES_VIEWS` it reads
