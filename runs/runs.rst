@@ -365,3 +365,13 @@ standard cells without fill, with macros and pads left out.
      - clean
      - 1,124,411
      - :doc:`release_6`
+   * - final-9
+     - c3bb5a8, fresh clone, make signoff; the head's bench of release 1.3 (one test added), same databases
+     - releases 1.0 to 1.3 rebuilt byte for byte as final-8's, release 1.3's whole sign-off (SIGNOFF PASS, 31 checks, record 19 of 19), own scripts passed
+     - +0.127 (sign-off)
+     - 0
+     - +0.045 (fast)
+     - 0
+     - clean
+     - 1,124,411
+     - :doc:`final_9`

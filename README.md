@@ -42,6 +42,14 @@ faults; the head (commit 90e3b3c on) builds that extraction first and requires f
 mended it found 51 faults at each corner in final-8's folder, where `make fix-checks` at commit 7502f6e then
 passed every own check. Nothing of release 1.3's sign-off is open.
 
+After the release, the head adds one test to release 1.3's bench (`state_write_after_decisions`, see the
+weaknesses of release 1.3), mends the documents and changes no design or layout input. final-9
+(runs/final_9.rst): `make signoff` in a fresh clone of commit c3bb5a8 with an empty build folder rebuilt releases
+1.0 to 1.3 byte for byte as final-8's and passed release 1.3's whole sign-off with that bench (`SIGNOFF PASS
+scdma_demod_fix: 31 passed`, `record` 19 of 19; the new test passed on the RTL and on both netlists) and every own
+script, in 2 h 39 min. The later commits change documents and the prerequisite of `make fix-reset-path`, which
+passed again, with `make fix-reset-path-broken`, in final-9's folder at commit df445d2.
+
 Release 1.2's run of record is final-7 (runs/final_7.rst): `make signoff` in a fresh clone of commit 1792aa5
 with an empty build folder rebuilt releases 1.0 to 1.2, passed the whole sign-off of each (`SIGNOFF PASS
 scdma_demod: 30 passed`, `scdma_demod_eco: 31 passed`, `scdma_demod_metal: 31 passed`, `record` 19 of 19 each)
@@ -558,4 +566,4 @@ and the own checks on release 1.3's database (`make fix-checks`). `make signoff-
 releases 1.0 to 1.2 and release 1.2's own checks, as final-7 did at commit 1792aa5 (2 h 57 min); it is outside
 `make signoff` and CI. Release 1.0's flow takes about 50 min, release 1.1's ECO stage 25 min, the metal stage
 5 min and release 1.3's ECO stage about 17 min, and one whole sign-off about 70 min with the kit's extra DRC rules; in
-final-8 `make signoff` took 2 h 27 min.
+final-8 `make signoff` took 2 h 27 min, and in final-9 2 h 39 min.
