@@ -137,7 +137,7 @@ reset_path = mkdir -p $(2); status=0; \
   done
 
 # the extraction of the database that the check reads: make builds build/fix's, and another folder must hold its own
-fix-reset-path: $(foreach corner,slow typ fast,$(FIX_DATABASE)/final_$(corner).spef)
+fix-reset-path: $(foreach corner,$(reset_path_corners),$(FIX_DATABASE)/final_$(corner).spef)
 	$(call reset_path,$(FIX_DATABASE),$(FIX_CHECKS_BUILD)/reset_path); exit $$status
 
 # passes only when the check finds faults at every corner on release 1.2's database, whose output registers take
