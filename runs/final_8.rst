@@ -87,3 +87,11 @@ After the run, in the same folder: ``make fix-views`` passed every read-back (ab
 22, south 10, north 11; 168,295 instances; SPEF at 1.1200 and 0.8800 of the typical corner's 504.4 pF),
 ``make fix-views-test`` caught all seven broken views, ``make integration-figures`` ran on the database with the
 views' SPEF, and ``make fix-image`` drew ``runs/fix_layout.png`` (189 cells added by the ECO).
+
+Later, at commit 85d6934, in the same folder: ``make metal-gds`` streamed release 1.2's GDS from its database here
+(whose DEF and netlist equal final-7's), then ``make metal-views`` passed every read-back (168,283 instances; SPEF
+at 1.1200 and 0.8800 of the typical corner's 500.649 pF) and ``make metal-views-test`` ended ``PASS 7 of 7 broken
+views fail their read-back``. At commit c3bb5a8, ``signoff run signoff/scdma_demod_fix.toml --only
+lock,design,bench,gatesim,mutants,coverage`` on this database with the new bench passed every check it ran (bench
+17 of 17, gatesim 24 of 24, mutants 2 of 2, coverage 3 of 3; ``SIGNOFF PARTIAL``); final-9 then ran the whole
+sign-off.

@@ -375,3 +375,13 @@ standard cells without fill, with macros and pads left out.
      - clean
      - 1,124,411
      - :doc:`final_9`
+   * - grant-mutants-1
+     - c3bb5a8 (release 1.3's bench and RTL, four hand-made mutants of the access grant)
+     - bench runs on the RTL only: the ~drained mutant caught by state_write_after_decisions, three survive
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - :doc:`grant_mutants_1`

@@ -250,22 +250,22 @@ Weaknesses of release 1.3, not failing items:
   of `out_valid` to ten core cycles, so a stop one cycle late would pass.
 - The second case of `state_access_handover` uses one fill lead (60 core cycles); on release 1.2 leads of 20 to
   70 deadlock.
-- Hand-made mutants of the access grant, each run through the twelve bench runs on the RTL in a scratch copy:
-  dropping `~drained` from `decode_busy` is caught by `state_write_after_decisions` (the write then lands before the
-  update of the interval's last decision, which follows a run of decisions that update no modem and in that test
-  reaches tracking 12 cycles after it leaves the decode). Three survive: dropping `clearing` or `update_pending`
-  from `decode_busy`, or the queue count from `busy`. Read in the RTL, each moves one grant one core cycle earlier
-  and changes no data. Without `clearing`, a state access waiting through the clear after a datapath reset is
-  granted in the cycle in which `clear_done` is high, after the clear's last write (a clear at a frame start runs
-  with the interval, which holds `running` high). Without `update_pending`, it is granted in the cycle in which
-  `frame_update_done` is high, after the update's last write; the frame's last decision reaches tracking within the
-  32-cycle drain, so no earlier cycle opens. Without the queue count, a current-bank map read is issued in the cycle
-  in which a queued interval starts (otherwise an interval stays queued with `decode_busy` low only behind a state
-  access, beside which no map read runs, since the host runs one access at a time), and returns the bank as it was
-  before that interval's frame start, as a read one cycle earlier does. At the ports each shows only as an access,
-  or an interval queued behind it, ending one core cycle earlier, or as the boundary between reads answered before
-  and after a hand-over moving by one cycle. The specification fixes neither to the cycle and no bench test measures
-  them so; they are argued, not proved.
+- Hand-made mutants of the access grant, each run through the twelve bench runs on the RTL (run grant-mutants-1,
+  runs/grant_mutants_1.rst, bench of commit c3bb5a8): dropping `~drained` from `decode_busy` is caught by
+  `state_write_after_decisions` (the write then lands before the update of the interval's last decision, which
+  follows a run of decisions that update no modem and in that test reaches tracking 12 cycles after it leaves the
+  decode). Three survive: dropping `clearing` or `update_pending` from `decode_busy`, or the queue count from
+  `busy`. Read in the RTL, each moves one grant one core cycle earlier and changes no data. Without `clearing`, a
+  state access waiting through the clear after a datapath reset is granted in the cycle in which `clear_done` is
+  high, after the clear's last write (a clear at a frame start runs with the interval, which holds `running` high).
+  Without `update_pending`, it is granted in the cycle in which `frame_update_done` is high, after the update's last
+  write; the frame's last decision reaches tracking within the 32-cycle drain, so no earlier cycle opens. Without
+  the queue count, a current-bank map read is issued in the cycle in which a queued interval starts (otherwise an
+  interval stays queued with `decode_busy` low only behind a state access, beside which no map read runs, since the
+  host runs one access at a time), and returns the bank as it was before that interval's frame start, as a read one
+  cycle earlier does. At the ports each shows only as an access, or an interval queued behind it, ending one core
+  cycle earlier, or as the boundary between reads answered before and after a hand-over moving by one cycle. The
+  specification fixes neither to the cycle and no bench test measures them so; they are argued, not proved.
 - `map_write_next_bank` writes the same value to every current-bank entry, so it does not show which way a clash
   between a host read and a lookup goes.
 - The ECO stage finds changed register inputs by random simulation; a change that only a rare state reaches must
@@ -530,7 +530,7 @@ of 500.5 pF) and all seven broken views were caught. `make fix-views` and `make 
 for release 1.3's database, into `build/fix/views`; on final-8's database every read-back passed (168,295
 instances, SPEF at 1.1200 and 0.8800 of the typical corner's 504.4 pF) and all seven broken views were caught.
 `make metal-views` and `make metal-views-test` do the same for release 1.2's database, into `build/metal/views`; on
-final-8's rebuild of it (whose DEF and netlist equal final-7's), with its GDS streamed by `make metal-gds` at commit
+final-8's rebuild of it (runs/final_8.rst) (whose DEF and netlist equal final-7's), with its GDS streamed by `make metal-gds` at commit
 85d6934, every read-back passed (168,283 instances, SPEF at 1.1200 and 0.8800 of the typical corner's 500.6 pF) and
 all seven broken views were caught.
 
