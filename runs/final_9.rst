@@ -59,3 +59,5 @@ Passed on the same database::
 After the run, in the same folder fast-forwarded to commit df445d2, whose ``eco_fix/fix.mk`` makes
 ``fix-reset-path`` depend on the extraction of the database that it reads: ``make fix-reset-path
 fix-reset-path-broken`` passed (0 faults at each corner on release 1.3's database, 51 on release 1.2's).
+Commit fe8a923 lists that extraction over the check's own corner list; with its ``eco_fix/fix.mk`` in the same
+folder, ``make fix-reset-path`` passed again (0 faults at each corner).

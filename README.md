@@ -48,7 +48,7 @@ weaknesses of release 1.3), mends the documents and changes no design or layout 
 1.0 to 1.3 byte for byte as final-8's and passed release 1.3's whole sign-off with that bench (`SIGNOFF PASS
 scdma_demod_fix: 31 passed`, `record` 19 of 19; the new test passed on the RTL and on both netlists) and every own
 script, in 2 h 39 min. The later commits change documents and the prerequisite of `make fix-reset-path`, which
-passed again, with `make fix-reset-path-broken`, in final-9's folder at commit df445d2.
+passed again, with `make fix-reset-path-broken`, in final-9's folder at commit df445d2 (and alone at fe8a923).
 
 Release 1.2's run of record is final-7 (runs/final_7.rst): `make signoff` in a fresh clone of commit 1792aa5
 with an empty build folder rebuilt releases 1.0 to 1.2, passed the whole sign-off of each (`SIGNOFF PASS
