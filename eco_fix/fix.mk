@@ -89,8 +89,10 @@ fix-route: $(fix_build)/final.odb
 
 fix_spef = $(foreach corner,slow typ fast,$(fix_build)/final_$(corner).spef)
 
-$(fix_build)/final.odb: $(fix_build)/2_repair.odb $(call content,fix_route,eco/route_stage.tcl)
+# then the supply straps' TopVia2 cuts that lie on a VDD pad's own cuts come out (eco_fix/pad_cuts.tcl)
+$(fix_build)/final.odb: $(fix_build)/2_repair.odb $(call content,fix_route,eco/route_stage.tcl eco_fix/pad_cuts.tcl)
 	$(call run_fix_stage,eco/route_stage.tcl,route,ECO_INPUT=2_repair)
+	$(call run_fix_stage,eco_fix/pad_cuts.tcl,pad_cuts)
 
 $(fix_spef) &: $(fix_build)/final.odb $(call content,fix_extract,eco_fix/extract.tcl)
 	$(call run_fix_stage,eco_fix/extract.tcl,extract_final,EXTRACT_STAGE=final)
@@ -150,12 +152,25 @@ fix-reset-path-broken: $(metal_spef)
 	    || { echo "reset path on release 1.2's database: no faults reported at the $$corner corner"; exit 1; }; \
 	done
 
+# the kit's DRC decks on the pad ring, where sign-off reads no cut inside an I/O cell (eco_fix/pad_drc.py)
+.PHONY: fix-pad-drc fix-pad-drc-broken
+PAD_DRC_JOBS ?= 8
+
+fix-pad-drc: $(FIX_GDS)
+	python3 eco_fix/pad_drc.py --gds $(FIX_GDS) --out $(FIX_CHECKS_BUILD)/pad_drc --jobs $(PAD_DRC_JOBS)
+
+# passes only when the decks find the fault in release 1.2's GDS, whose strap cuts lie on the west and east VDD
+# pads' own cuts
+fix-pad-drc-broken: $(METAL_GDS)
+	python3 eco_fix/pad_drc.py --gds $(METAL_GDS) --out $(FIX_CHECKS_BUILD)/pad_drc_broken --sides west east \
+	  --expect TV2.a TV2.b --jobs $(PAD_DRC_JOBS)
+
 # own checks on release 1.3's database: release 1.2's set less the mask change list, which a change to the base
 # layers makes moot, and the reset path check with its failing case
 fix_overrides = METAL_DATABASE=$(fix_build) METAL_CHECKS_BUILD=$(fix_build)/checks METAL_CONFIG=$(FIX_CONFIG) \
   ECO_DATABASE=$(fix_build) ECO_CHECKS_BUILD=$(fix_build)/checks ECO_IR_BUILD=$(fix_build)/ir \
   ECO_IR_ACTIVITY=$(CURDIR)/build/signoff/$(DESIGN)_fix/power/instances.tsv
-fix_checks = fix-reset-path fix-reset-path-broken metal-scan-sim metal-select-timing metal-floorplan-check \
+fix_checks = fix-pad-drc fix-pad-drc-broken fix-reset-path fix-reset-path-broken metal-scan-sim metal-select-timing metal-floorplan-check \
   metal-floorplan-broken eco-mbist-sim eco-xcheck eco-hold-area eco-utilization eco-clock-report eco-ir-shift \
   eco-ir-full
 
