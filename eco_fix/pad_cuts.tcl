@@ -72,22 +72,40 @@ proc cut_boxes { box } {
   return $cuts
 }
 
-# TopVia2 cuts of the net's special wiring that lie on one of the areas or closer to it than the cut spacing,
-# as pairs of a via box and its cut
+# every TopVia2 cut of the net's special wiring, as pairs of a via box and its cut, read once a net
+proc net_cuts { net } {
+  if { ![info exists ::cut_cache($net)] } {
+    set found {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { ![$box isVia] } {
+          continue
+        }
+        set via [$box getTechVia]
+        if { $via eq "NULL" } {
+          set via [$box getBlockVia]
+        }
+        if { [[$via getBottomLayer] getName] ne "TopMetal1" } {
+          continue
+        }
+        foreach cut [cut_boxes $box] {
+          lappend found [list $box $cut]
+        }
+      }
+    }
+    set ::cut_cache($net) $found
+  }
+  return $::cut_cache($net)
+}
+
+# the net's TopVia2 cuts that lie on one of the areas or closer to it than the cut spacing
 proc cuts_near { net areas margin } {
   set found {}
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if { ![$box isVia] } {
-        continue
-      }
-      foreach cut [cut_boxes $box] {
-        foreach area $areas {
-          if { [overlaps $cut $area $margin] } {
-            lappend found [list $box $cut]
-            break
-          }
-        }
+  foreach pair [net_cuts $net] {
+    foreach area $areas {
+      if { [overlaps [lindex $pair 1] $area $margin] } {
+        lappend found $pair
+        break
       }
     }
   }
@@ -129,6 +147,7 @@ foreach inst [$block getInsts] {
       }
       odb::dbSBox_destroy $box
     }
+    unset -nocomplain ::cut_cache($net)
     foreach swire $straps {
       set joined 0
       foreach box [$swire getWires] {
@@ -152,6 +171,12 @@ foreach inst [$block getInsts] {
   }
 }
 # no supply cut of either net is left on or beside a pad's own cuts
+set supply_nets {}
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    lappend supply_nets $net
+  }
+}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] ni {PAD PAD_INPUT PAD_OUTPUT PAD_INOUT PAD_POWER PAD_SPACER PAD_AREAIO} } {
     continue
@@ -161,8 +186,8 @@ foreach inst [$block getInsts] {
       continue
     }
     set areas [joined_areas $inst $iterm]
-    foreach net [$block getNets] {
-      if { [$net getSigType] in {POWER GROUND} && $areas ne "" && [cuts_near $net $areas $cut_space] ne "" } {
+    foreach net $supply_nets {
+      if { $areas ne "" && [cuts_near $net $areas $cut_space] ne "" } {
         error "pad cuts: a TopVia2 cut of [$net getName] lies on or beside the own cuts of [$inst getName]\
           [[$iterm getMTerm] getName]"
       }

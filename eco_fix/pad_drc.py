@@ -36,23 +36,35 @@ import klayout.db as db
 
 IO_CELL = re.compile(r"^(sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler|bondpad)")
 SIDES = ("west", "east", "south", "north")
-# markers in the band that are listed and not counted: rule prefix, the cell in which KLayout must report the marker
-# (None: any), and the reason
+# markers in the band that are listed and not counted: rule prefix, a test on the marker, and the reason. A test
+# takes the cell in which KLayout reports the marker, the marker's second edge in the top cell (an edge pair's
+# second edge, else None) and the boxes of the I/O cells' placements.
+def reported_in_bond_pad(cell, second, io_boxes):
+    return cell.startswith("bondpad")
+
+
+def second_edge_in_io_cell(cell, second, io_boxes):
+    return reported_in_bond_pad(cell, second, io_boxes) or (
+        second is not None and any(box.contains(second.p1) and box.contains(second.p2) for box in io_boxes))
+
+
 NOT_COUNTED = [
-    ("Pad.fR", None, "the kit's bond pad against its I/O cell (a recommended rule; sign-off notes it and does not "
-                     "count it)"),
-    ("Pad.kR", re.compile(r"^bondpad"), "TopVia2 of the kit's bond pad under its own opening, alike in every "
-                                        "placement (a recommended rule)"),
-    ("Pad.d1R", re.compile(r"^bondpad"), "the kit's bond pad's opening against the Activ of its I/O cell, alike in "
-                                         "every placement (a recommended rule)"),
-    ("Seal.n", None, "the rule needs the whole Passiv ring, which the cut-out breaks; sign-off judges the seal ring "
-                     "on the whole die"),
+    ("Pad.fR", lambda *marker: True,
+     "the bond pad cell against its I/O cell (a recommended rule; sign-off notes it and does not count it)"),
+    ("Pad.kR", reported_in_bond_pad,
+     "TopVia2 of the bond pad cell under its own opening, alike in every placement (a recommended rule)"),
+    ("Pad.d1R", second_edge_in_io_cell,
+     "the bond pad's opening against Activ inside the kit's I/O cell (a recommended rule)"),
+    ("Seal.n", lambda *marker: True,
+     "the rule needs the whole Passiv ring, which the cut-out breaks; sign-off judges the seal ring on the whole "
+     "die"),
 ]
+IO_PAD = re.compile(r"^sg13g2_IOPad")
 
 
-def not_counted(rule, cell):
-    for prefix, cells, reason in NOT_COUNTED:
-        if rule.startswith(prefix) and (cells is None or cells.match(cell)):
+def not_counted(rule, cell, second, io_boxes):
+    for prefix, test, reason in NOT_COUNTED:
+        if rule.startswith(prefix) and test(cell, second, io_boxes):
             return reason
     return None
 
@@ -143,21 +155,25 @@ def run_deck(kind, deck, side, path, out, rules, tech, threads):
 
 
 def placements(path):
-    """{cell name: [transformation into the top cell of each placement]} of the cut-out's layout."""
+    """{cell name: [transformation into the top cell of each placement]} of the cut-out's layout, and the boxes of
+    its I/O pad cells' placements."""
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cells()[0]
     result = {top.name: [db.DCplxTrans()]}
+    io_boxes = []
     iterator = top.begin_instances_rec()
     while not iterator.at_end():
         trans = iterator.dtrans() * iterator.inst_dtrans()
         result.setdefault(iterator.inst_cell().name, []).append(trans)
+        if IO_PAD.match(iterator.inst_cell().name):
+            io_boxes.append(trans * iterator.inst_cell().dbbox())
         iterator.next()
-    return result
+    return result, io_boxes
 
 
 def read_markers(report, where, judged):
-    """[(rule, reporting cell, bbox in um in the top cell, in the band)] from a KLayout report database. KLayout's hierarchical
+    """[(rule, reporting cell, bbox in um in the top cell, in the band, second edge or None)] from a KLayout report database. KLayout's hierarchical
     mode reports a marker once in the cell where it arises; such a marker counts as in the band if any placement
     of that cell puts it there, so that no marker in the band is read as one in the halo."""
     root = ET.parse(report).getroot()
@@ -175,6 +191,7 @@ def read_markers(report, where, judged):
         if cell not in where:
             raise ValueError(f"a marker of rule {rule} in cell {cell!r}, which the cut-out does not hold")
         box = db.DBox()
+        second = None
         for value in values.findall("value"):
             text = value.text or ""
             kind, _, shape = text.partition(":")
@@ -187,11 +204,14 @@ def read_markers(report, where, judged):
                 raise ValueError(f"a marker of rule {rule} whose shape can't be read: {text[:120]!r}")
             for x, y in zip(coordinates[0::2], coordinates[1::2]):
                 box += db.DPoint(x, y)
+            if kind.strip() == "edge-pair" and len(coordinates) == 8:
+                second = db.DEdge(*coordinates[4:])
         if box.empty():
             raise ValueError(f"a marker of rule {rule} without a shape")
-        placed = [trans * box for trans in where[cell]]
-        inside = [candidate for candidate in placed if candidate.touches(judged)]
-        markers.append((rule, cell, inside[0] if inside else placed[0], bool(inside)))
+        placed = [(trans * box, trans) for trans in where[cell]]
+        inside = [candidate for candidate in placed if candidate[0].touches(judged)]
+        chosen, trans = inside[0] if inside else placed[0]
+        markers.append((rule, cell, chosen, bool(inside), trans * second if second is not None else None))
     return markers
 
 
@@ -239,18 +259,20 @@ def main():
         try:
             if side not in cut_cells:
                 cut_cells[side] = placements(sides[side][2])
-            markers = read_markers(report, cut_cells[side], judged)
+            where, io_boxes = cut_cells[side]
+            markers = read_markers(report, where, judged)
         except (ValueError, ET.ParseError) as error:
             failures.append(f"{name}: {error}")
             continue
         tally = {}
         reasons = {}
-        for rule, cell, box, in_band in markers:
-            where = "band" if in_band else "halo"
-            if where == "band" and not_counted(rule, cell):
-                where = "not counted"
-                reasons[rule] = not_counted(rule, cell)
-            tally.setdefault(rule, {"band": [], "halo": [], "not counted": []})[where].append(box)
+        for rule, cell, box, in_band, second in markers:
+            place = "band" if in_band else "halo"
+            reason = not_counted(rule, cell, second, io_boxes) if in_band else None
+            if reason:
+                place = "not counted"
+                reasons[rule] = reason
+            tally.setdefault(rule, {"band": [], "halo": [], "not counted": []})[place].append(box)
         lines.append(f"{name}: {len(markers)} markers in {seconds:.0f} s")
         for rule in sorted(tally):
             entry = tally[rule]

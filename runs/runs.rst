@@ -385,3 +385,13 @@ standard cells without fill, with macros and pads left out.
      - not routed
      - not recorded
      - :doc:`grant_mutants_1`
+   * - pad-drc-1
+     - 3b9720c to 6aca253 (release 1.0's database, streamed by hand; the kit's decks on the pad ring)
+     - TV2.a 156 and TV2.b 936 in the west and east VDD pads; none once the pad cuts are removed
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - pad ring: see record
+     - not recorded
+     - :doc:`pad_drc_1`
