@@ -395,3 +395,13 @@ standard cells without fill, with macros and pads left out.
      - pad ring: see record
      - not recorded
      - :doc:`pad_drc_1`
+   * - pad-drc-2
+     - 3b9720c then 717fe85, one build folder (make fix-pad-drc, fix-pad-drc-broken)
+     - head's release 1.3 pad ring clean; release 1.2's and the tag's release 1.3 TV2.a 156, TV2.b 936
+     - +0.127 (stage report)
+     - 0
+     - +0.045 (fast)
+     - not read
+     - pad ring: see record
+     - not recorded
+     - :doc:`pad_drc_2`

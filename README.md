@@ -50,6 +50,18 @@ scdma_demod_fix: 31 passed`, `record` 19 of 19; the new test passed on the RTL a
 script, in 2 h 39 min. The later commits change documents and the prerequisite of `make fix-reset-path`, which
 passed again, with `make fix-reset-path-broken`, in final-9's folder at commit df445d2 (and alone at fe8a923).
 
+**Pad ring.** The GDS of every release, 1.0 to 1.3, as released, breaks two of the kit's rules inside the west and
+east VDD pads (`u_pad_vdd_west`, `u_pad_vdd_east`): the supply strap from each of those pads to the core ring puts
+70 TopVia2 cuts on the pad's own cuts, and the two arrays, on pitches of 1.96 and 2.0 um, merge and crowd (TV2.a,
+cut width, and TV2.b, cut space). Sign-off reads the kit's I/O cells as black boxes and no cut inside them, so its
+DRC passed every release without showing them. The head's release 1.3 ECO stage removes those 140 cuts after its
+route session (`eco_fix/pad_cuts.tcl`); each strap then joins its pad's TopMetal2 directly, and the pad's own cuts
+join its rail. For the pad ring the own check `make fix-pad-drc` stands in for sign-off: the kit's main deck and
+extra rules on cut-outs of the four sides. In run pad-drc-2 (runs/pad_drc_2.rst) it counted no marker on the head's
+GDS of release 1.3, and TV2.a 156 and TV2.b 936 on release 1.2's (`make fix-pad-drc-broken`) and on release
+1.3's as the tag's stage builds it. The head's layout of release 1.3 is not released; no tag
+holds it.
+
 Release 1.2's run of record is final-7 (runs/final_7.rst): `make signoff` in a fresh clone of commit 1792aa5
 with an empty build folder rebuilt releases 1.0 to 1.2, passed the whole sign-off of each (`SIGNOFF PASS
 scdma_demod: 30 passed`, `scdma_demod_eco: 31 passed`, `scdma_demod_metal: 31 passed`, `record` 19 of 19 each)
@@ -128,7 +140,7 @@ synthesis had already tied, and the outline stands.
 | hold buffers | under 10% of cell area | 1.41% (967 buffers) | hold-area, final-3 (de20794) |
 | core utilization | 53% | 51.86% | utilization, final-3 (de20794) |
 | LVS | clean | clean (26 of 26 items) | sign-off, final-3 (de20794) |
-| DRC | clean | clean, fill density included; 867 recommended-rule markers inside the pad cells not counted | sign-off, final-3 (de20794) |
+| DRC | clean | sign-off clean, fill density included; 867 recommended-rule markers inside the pad cells not counted. Sign-off reads no cut inside an I/O cell: the kit's decks on the pad ring find TV2.a and TV2.b in the west and east VDD pads (see Status; run pad-drc-1) | sign-off, final-3 (de20794) |
 | fill density, global and worst window | at least 2 points inside every rule | Activ 39.5% (windows from 32.7%), GatPoly 17.3%, Metal1 54.7% (39.0%), Metal2 49.6% (27.7%), Metal3 51.5% (30.8%), Metal4 51.7% (35.2%), Metal5 53.4% (41.2%), TopMetal1 52.3%, TopMetal2 49.5% | the fill's own measurement, final-3 (de20794) |
 | testbench on RTL and on the final netlist | every run passes | bench 16 of 16 items, gate-level 22 of 22 | sign-off bench and gatesim, final-3 (de20794) |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off mutants, final-3 (de20794) |
@@ -210,6 +222,13 @@ It is made as a functional ECO on release 1.2's final database.
   bench keeps twelve runs. The first three fail on release 1.2's RTL and pass on release 1.3's. The fourth, added
   after the release, passes on both and catches a grant that leaves out the decode's drain (below); the release
   1.3 tag's bench has the first three only.
+- After the route session the stage removes every supply TopVia2 cut that lies on or beside a pad pin's own joined
+  TopMetal1 and TopMetal2 (`eco_fix/pad_cuts.tcl`, head only): the 140 cuts of the west and east VDD pads' straps,
+  which break TV2.a and TV2.b against the pads' own cuts. It stops if it finds none, if a strap would lose its cuts
+  without overlapping the pin's TopMetal2, or if a supply cut is left there.
+- `make fix-pad-drc` runs the kit's DRC decks on the pad ring of release 1.3's GDS (`eco_fix/pad_drc.py`), and
+  `make fix-pad-drc-broken` requires TV2.a and TV2.b on the west and east sides of release 1.2's GDS; both are in
+  `make fix-checks` (head only).
 - `make fix-checks` runs release 1.2's own checks less the mask change list, and `make fix-reset-path`, which
   requires timed setup and hold paths from CONTROL[0] to the 17 output registers at three corners and their reset
   pins on the configuration reset; it fails on release 1.2's database, as `make fix-reset-path-broken` requires.
@@ -235,6 +254,7 @@ Figures of final-8 (release 1.3's run of record at fb18e03; release 1.2's from f
 | setup and hold, every mode and corner | no negative slack | +0.127 ns (func slow) and +0.045 ns (fast), as release 1.2 (`slack` 78 of 78) | +0.127, +0.045 |
 | slew, capacitance, fanout | none over | none over (`electrical` 37 of 37) | none over |
 | DRC with the kit's extra rules, LVS | clean | clean (2,485 s), 26 of 26 | clean |
+| the kit's main deck and extra rules on the pad ring (own check, head only) | no counted marker | the tag's layout: TV2.a 156, TV2.b 936; the head's: none (pad-drc-2) | TV2.a 156, TV2.b 936 (pad-drc-2) |
 | cells added by the ECO | as needed | 189: 138 copied gates, 36 buffers on the patch's nets (35 fanout, one drive), two setup repair buffers, 13 antenna diodes | none (metal-only) |
 | reset path from CONTROL[0] to the 17 output registers | timed, positive slack | 0 faults at slow, typical and fast; release 1.2's database 51 faults at each corner | no path (fails, as the check requires) |
 | scan unloads after 2 and 3 reset edges, select tree at 10 ns | equal; no negative slack | equal in all 45,140 bits; +3.338 ns slow | the same |
@@ -243,6 +263,16 @@ Figures of final-8 (release 1.3's run of record at fb18e03; release 1.2's from f
 | MAC port at the pins (integration figures, views' SPEF) | positive slack | setup +1.476 ns slow, hold +0.492 ns fast | +1.473, +0.493 (release 1.0, final-5) |
 
 Weaknesses of release 1.3, not failing items:
+
+- The pad ring check judges cut-outs, not the whole die with the I/O cells' layout. Markers only in the 56 um halo
+  along a cut-out's inner edge are listed and not judged (the cut-out's edge makes some; sign-off judges that area
+  on the whole die), and density rules are left to sign-off. Listed and not counted: Seal.n, which a cut-out raises
+  by breaking the seal ring's Passiv ring; Pad.fR, where the bond pad cell meets its I/O cell (sign-off notes it and
+  does not count it); and the recommended rules Pad.kR, inside the bond pad cell, and Pad.d1R, from a bond pad's
+  opening to Activ inside its I/O cell. A marker that KLayout reports once inside a cell counts if any placement of
+  the cell puts it in the pad ring, and counts once (run pad-drc-1, runs/pad_drc_1.rst).
+- The strap cuts' removal is a change of the TopVia2 mask made after routing; its effect on the supply is not
+  measured apart from sign-off's IR drop and the own IR scripts on the whole database.
 
 - In zero-delay simulation the output registers see the new datapath reset on the edge at which it changes, so no
   bench test catches a loss of the `&& datapath_rst_n` term of `out_valid`; the reset path check covers it on the
@@ -331,7 +361,7 @@ e6225a9's scripts and configuration; the select tree check and the goal at 12 re
 | mutants caught, coverage | at least release 1.1's | 29 of 30 and 17 of 20; 98.94% of lines, 97.15% of branches | 29 of 30 and 17 of 20; 98.76%, 96.93% |
 | setup and hold in every mode, all corners | no slack more than 10 ps below release 1.1's | +0.127 ns and +0.045 ns; no mode or corner moved by more than 1 ps (runs/metal_1.rst gives all three releases) | +0.127 ns, +0.045 ns |
 | slew, capacitance and fanout | none over | none over; the changed nets drive at most five loads | none over |
-| DRC, LVS, antenna | clean | clean | clean |
+| DRC, LVS, antenna | clean | clean (sign-off; the pad ring's TV2.a and TV2.b, see Status, are outside what it reads) | clean |
 | static IR drop per rail, full load | at most 1.6% | 0.64% at 152.36 mW | 0.64% at 152.35 mW |
 | mask layers changed | no base layer, no kept layer | Metal1 (one 0.005 um2 sliver), Metal2, Metal3, Metal4, Via1, Via2, Via3 changed; Activ, GatPoly, wells, implants, Cont and Via4 to TopMetal2 unchanged | not applicable |
 | scan unloads after 2 and 3 reset edges | equal | equal in all 45,140 bits; each run 0 mismatches in 135,420 bits, 0 macro clock edges in shift | 24 bits differ (the same check, which fails on release 1.1) |
@@ -417,7 +447,7 @@ release 1.0's from the same run. Both databases are byte-identical to final-4's 
 | setup in every mode, all corners | no negative slack | +0.127 ns (func and bist, slow corner, frame buffer 7 write data) | +0.178 ns | sign-off slack, final-5 |
 | hold in every mode, all corners | no negative slack | +0.045 ns (fast corner) | +0.045 ns | sign-off slack, final-5 |
 | slew, capacitance and fanout | none over | none over (the patch's high-fanout nets split behind 61 buffers) | none over | sign-off electrical, final-5 |
-| DRC, LVS, antenna | clean | clean | clean | sign-off, final-5 |
+| DRC, LVS, antenna | clean | clean (sign-off; see Status for the pad ring) | clean (the same) | sign-off, final-5 |
 | static IR drop per rail, full load | at most 1.6% | 0.64% (7.65 mV) at 152.35 mW | 0.64% at 152.82 mW | sign-off ir, final-5 |
 | static IR drop at 1.25x, both workloads, own script | at most 2% | full 0.77%, shift 0.21% | 0.77%, 0.21% | ir-full and ir-shift on the ECO database, final-5 |
 | scan shift through every chain | 0 mismatches, no macro clocked | 0 mismatches in 135,420 bits, 16 chains of 704 to 722 flops | 704 to 705 flops | eco-scan-sim, final-5 |
@@ -546,7 +576,8 @@ OpenROAD-flow-scripts with the IHP SG13G2 platform, Verilator 5, Icarus Verilog 
 pytest, and `signoff` (the sign-off command, version 1.6d), which judges every result. Only a `SIGNOFF PASS`
 from `signoff run signoff/scdma_demod.toml` (release 1.0), `signoff run signoff/scdma_demod_eco.toml` (release
 1.1), `signoff run signoff/scdma_demod_metal.toml` (release 1.2) or `signoff run signoff/scdma_demod_fix.toml`
-(release 1.3) is a sign-off.
+(release 1.3) is a sign-off. Sign-off reads the kit's I/O cells as black boxes and no cut inside them; on the pad
+ring the own check `make fix-pad-drc` (the kit's own decks) stands in for it, as section Release 1.3 says.
 
 ## Test command
 
