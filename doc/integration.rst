@@ -949,14 +949,16 @@ behaviours change:
   word. In releases 1.0 to 1.2 such an access could wait until three more intervals had passed, and those
   intervals left no word.
 
-Release 1.3 also changes the TopVia2 mask. The supply straps that join the west and east VDD pads
-(``u_pad_vdd_west``, ``u_pad_vdd_east``) to the core ring put 70 TopVia2 cuts each, on a 1.96 um pitch, over the
-pad's vdd rail, where the pad's own TopMetal2 and its own cuts on a 2.0 um pitch already join the rail. The two
-arrays merge and crowd, and in releases 1.0 to 1.2 they break the kit's rules TV2.a (cut width) and TV2.b (cut
-space) inside those two pads: 156 and 936 markers in the kit's decks on the pad ring of release 1.0's GDS. Release
-1.3's ECO stage removes the strap's 140 cuts; each strap joins its pad's TopMetal2 directly, and the pad's own cuts
-join the rail. Sign-off reads the I/O cells as black boxes and no cut inside them, so its DRC, clean in every
-release, did not show the fault; ``make fix-pad-drc`` runs the kit's main deck and extra rules on the pad ring.
+Release 1.3's layout as the head of the project builds it, which no release tag holds yet, also changes the
+TopVia2 mask. The supply straps that join the west and east VDD pads (``u_pad_vdd_west``, ``u_pad_vdd_east``) to
+the core ring put 70 TopVia2 cuts each, on a 1.96 um pitch, over the pad's vdd rail, where the pad's own TopMetal2
+and its own cuts on a 2.0 um pitch already join the rail. The two arrays merge and crowd, and in releases 1.0 to
+1.3 as tagged they break the kit's rules TV2.a (cut width) and TV2.b (cut space) inside those two pads: 156 and 936
+markers of the kit's decks on the pad ring of release 1.2's GDS, and the same on release 1.3's as tagged (run
+pad-drc-2). The head's ECO stage removes the strap's 140 cuts; each strap joins its pad's TopMetal2 directly, and
+the pad's own cuts join the rail. Sign-off reads the I/O cells as black boxes and no cut inside them, so its DRC,
+clean in every release, did not show the fault; ``make fix-pad-drc`` runs the kit's main deck and extra rules on
+the pad ring, and counts no marker on the head's layout.
 
 ``make integration-figures`` on final-8's database of release 1.3, with its views' SPEF, gave the pads, straps,
 chains and shift groups of release 1.2, the clock insertion of release 1.1 within 0.002 ns (10,985 gated flops at
@@ -1071,7 +1073,7 @@ Known weaknesses
 * On final-3's GDS LVS passes and sign-off's DRC is clean on all 863 rules with density. Every filler shape is on
   the 5 nm grid, TopMetal1 and TopMetal2 are filled, and every density rule holds. Sign-off reads no cut inside an
   I/O cell: the kit's decks on the pad ring find TV2.a and TV2.b in the west and east VDD pads of releases 1.0 to
-  1.2, which release 1.3 removes (section Release 1.3).
+  1.3 as tagged, which the head's layout of release 1.3 removes (section Release 1.3).
 * The kit's DRC marks 867 recommended-rule markers (Pad.fR, metal exit length) where each bond pad meets its I/O
   cell (final-3). Sign-off does not count them, since they lie inside the pad cells.
 * The antenna check cannot judge the inputs of ``sg13g2_IOPadOut16mA`` and the bond pads, whose LEF gives no

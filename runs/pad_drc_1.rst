@@ -1,5 +1,5 @@
 pad-drc-1: the kit's decks on the pad ring of release 1.0's layout, before and after the pad cut removal
-======================================================================================================
+========================================================================================================
 
 Release 1.0's database rebuilt by ``make fix`` from commit 3b9720c in an empty build folder, streamed, sealed and
 filled by hand with the commands of the project's stream, seal and fill recipe into a scratch folder that is not

@@ -1,5 +1,5 @@
 pad-drc-2: make fix-pad-drc and make fix-pad-drc-broken on a full rebuild, and the tag's layout of release 1.3
-=============================================================================================================
+==============================================================================================================
 
 One build folder, empty at the start, built by ``make fix`` from commit 3b9720c (releases 1.0 to 1.3 through the
 stages as that commit runs them, whose layout inputs equal release 1.3's tag), then by ``make fix`` again from
@@ -31,3 +31,17 @@ Listed and not counted on the head's layout, as in pad-drc-1: Pad.fR 867 (west 2
 
 Release 1.3's timing reports of the stage after the second ``make fix`` equal the first's in every mode and corner
 (func slow setup +0.127 ns, fast hold +0.045 ns); the pad cut session took 23 s.
+
+Sign-off of the head's release 1.3 in the same folder
+-----------------------------------------------------
+
+``signoff run signoff/scdma_demod_fix.toml -j 8`` on that database, with the tree at commit 717fe85 and its
+uncommitted documents, from 00:11 to 01:01::
+
+    SIGNOFF PASS scdma_demod_fix: 31 passed; not applicable: rebuilt, levels, faults      (record 19 of 19)
+    PASS  grid 11 of 11, ir 2 of 2 (VDD 7.64 mV, 0.637%; VSS 7.63 mV, 0.636%), lvs 26 of 26
+    PASS  drc 3 of 3 (863 KLayout rules and density, 2,778 s): 0 shapes of the database missing from the GDS
+    figures: setup_slack_ns=0.12685 hold_slack_ns=0.044672 power_mw=152.41 cell_area_um2=1.1244e+06
+
+Its DRC notes that the kit's I/O cells, the bond pad and the SRAMs are black boxes, not checked inside, and that
+867 Pad.fR markers inside them are not counted; ``make fix-pad-drc`` above is the check of the pad ring inside them.
