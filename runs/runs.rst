@@ -405,3 +405,13 @@ standard cells without fill, with macros and pads left out.
      - pad ring: see record
      - not recorded
      - :doc:`pad_drc_2`
+   * - final-10
+     - 6aca253 (fast-forwarded to 717fe85), fresh clone, make signoff; the pad cut session in release 1.3's stage
+     - releases 1.0 to 1.3 rebuilt, release 1.3's whole sign-off (SIGNOFF PASS, 31 checks, record 19 of 19), own scripts with the pad ring check passed
+     - +0.127 (sign-off)
+     - 0
+     - +0.045 (fast)
+     - 0
+     - clean; pad ring clean (own check)
+     - 1,124,411
+     - :doc:`final_10`

@@ -59,7 +59,11 @@ route session (`eco_fix/pad_cuts.tcl`); each strap then joins its pad's TopMetal
 join its rail. For the pad ring the own check `make fix-pad-drc` stands in for sign-off: the kit's main deck and
 extra rules on cut-outs of the four sides. In run pad-drc-2 (runs/pad_drc_2.rst) it counted no marker on the head's
 GDS of release 1.3, and TV2.a 156 and TV2.b 936 on release 1.2's (`make fix-pad-drc-broken`) and on release
-1.3's as the tag's stage builds it. The head's layout of release 1.3 is not released; no tag
+1.3's as the tag's stage builds it. final-10 (runs/final_10.rst): `make signoff` in a fresh clone of commit 6aca253,
+fast-forwarded during release 1.0's flow to 717fe85 (changes that reach only the pad cut session and the pad ring
+check), rebuilt releases 1.0 to 1.3 and passed release 1.3's whole sign-off on the head's layout (`SIGNOFF PASS
+scdma_demod_fix: 31 passed`, `record` 19 of 19; IR drop VDD 7.64 mV, 0.637%) and every own script, the pad ring
+check and its failing case included, in 3 h 09 min; its databases are byte for byte pad-drc-2's. The head's layout of release 1.3 is not released; no tag
 holds it.
 
 Release 1.2's run of record is final-7 (runs/final_7.rst): `make signoff` in a fresh clone of commit 1792aa5
@@ -254,7 +258,7 @@ Figures of final-8 (release 1.3's run of record at fb18e03; release 1.2's from f
 | setup and hold, every mode and corner | no negative slack | +0.127 ns (func slow) and +0.045 ns (fast), as release 1.2 (`slack` 78 of 78) | +0.127, +0.045 |
 | slew, capacitance, fanout | none over | none over (`electrical` 37 of 37) | none over |
 | DRC with the kit's extra rules, LVS | clean | clean (2,485 s), 26 of 26 | clean |
-| the kit's main deck and extra rules on the pad ring (own check, head only) | no counted marker | the tag's layout: TV2.a 156, TV2.b 936; the head's: none (pad-drc-2) | TV2.a 156, TV2.b 936 (pad-drc-2) |
+| the kit's main deck and extra rules on the pad ring (own check, head only) | no counted marker | the tag's layout: TV2.a 156, TV2.b 936 (pad-drc-2); the head's: none (pad-drc-2 and final-10, whose whole sign-off of the head's layout also passed, 31 checks) | TV2.a 156, TV2.b 936 (pad-drc-2) |
 | cells added by the ECO | as needed | 189: 138 copied gates, 36 buffers on the patch's nets (35 fanout, one drive), two setup repair buffers, 13 antenna diodes | none (metal-only) |
 | reset path from CONTROL[0] to the 17 output registers | timed, positive slack | 0 faults at slow, typical and fast; release 1.2's database 51 faults at each corner | no path (fails, as the check requires) |
 | scan unloads after 2 and 3 reset edges, select tree at 10 ns | equal; no negative slack | equal in all 45,140 bits; +3.338 ns slow | the same |
@@ -588,8 +592,8 @@ configuration, `signoff run --only lock,design,bench` on the configurations of r
 bench on its patched copy of the RTL and bench), synthesis, the floorplan with pads, macros and power grid, scan
 flop swap, global placement, shift group assignment and chain stitching, detailed placement, the floorplan and scan
 check, and `signoff run --early` on the placed database. It passed in fresh clones of commits 65f14a5 (528 s), 7502f6e
-(about nine minutes), 47ddd93 (481 s), c3bb5a8 (493 s) and df445d2 (533 s) with an empty HOME (`ci: 8 passed, 0
-failed`).
+(about nine minutes), 47ddd93 (481 s), c3bb5a8 (493 s) and df445d2 (533 s), and of c078a37 (about eight minutes), with an
+empty HOME (`ci: 8 passed, 0 failed`).
 
 `make signoff` rebuilds release 1.0 from a clean checkout through the clock tree, repair in every mode, global
 and detailed routing, finish, ECO and GDS, then release 1.1's ECO stage, release 1.2's metal ECO stage and
@@ -598,4 +602,5 @@ and the own checks on release 1.3's database (`make fix-checks`). `make signoff-
 releases 1.0 to 1.2 and release 1.2's own checks, as final-7 did at commit 1792aa5 (2 h 57 min); it is outside
 `make signoff` and CI. Release 1.0's flow takes about 50 min, release 1.1's ECO stage 25 min, the metal stage
 5 min and release 1.3's ECO stage about 17 min, and one whole sign-off about 70 min with the kit's extra DRC rules; in
-final-8 `make signoff` took 2 h 27 min, and in final-9 2 h 39 min.
+final-8 `make signoff` took 2 h 27 min, in final-9 2 h 39 min, and in final-10, with the pad ring check and its
+failing case (17 min together, the stream of release 1.2's GDS included) and beside other runs, 3 h 09 min.
