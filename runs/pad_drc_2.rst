@@ -45,3 +45,10 @@ uncommitted documents, from 00:11 to 01:01::
 
 Its DRC notes that the kit's I/O cells, the bond pad and the SRAMs are black boxes, not checked inside, and that
 867 Pad.fR markers inside them are not counted; ``make fix-pad-drc`` above is the check of the pad ring inside them.
+
+The two GDS files of release 1.3 compared
+-----------------------------------------
+
+A layer-by-layer XOR in KLayout (every layer of either file, the whole die) of the GDS from 3b9720c's recipe
+against the GDS from 717fe85's: every layer is equal but TopVia2 (133/0), whose 1,393 difference polygons all lie
+within (282.67, 691.73) to (2,172.33, 710.27) um, the two strap cut arrays inside the west and east VDD pads.

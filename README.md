@@ -238,7 +238,9 @@ It is made as a functional ECO on release 1.2's final database.
   pins on the configuration reset; it fails on release 1.2's database, as `make fix-reset-path-broken` requires.
 
 State: **signed off and released** (commit fb18e03, tag `release-1.3`). Its run of record is final-8
-(runs/final_8.rst), and release-6 passed the release bars on the same database (runs/release_6.rst).
+(runs/final_8.rst), and release-6 passed the release bars on the same database (runs/release_6.rst). The head's
+layout of release 1.3 differs from the tag's in the TopVia2 mask alone (140 strap cuts removed in two VDD pads, see
+Status; a layer-by-layer XOR of the two GDS files in run pad-drc-2 finds no other difference); it passed the whole sign-off and every own script in final-10 and is not released.
 
 - The repair stage splits every patch net over the fanout limit, bus bits included: it matches OpenSTA's nets to
   the patch by their database names (`ECO_DB_NET_NAMES`, set for release 1.3 only), and in final-8 it put 35
