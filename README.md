@@ -51,7 +51,8 @@ script, in 2 h 39 min. The later commits change documents and the prerequisite o
 passed again, with `make fix-reset-path-broken`, in final-9's folder at commit df445d2 (and alone at fe8a923).
 
 **Pad ring.** The GDS of every release, 1.0 to 1.3, as released, breaks two of the kit's rules inside the west and
-east VDD pads (`u_pad_vdd_west`, `u_pad_vdd_east`): the supply strap from each of those pads to the core ring puts
+east VDD pads (`u_pad_vdd_west`, `u_pad_vdd_east`; run on release 1.0's database in pad-drc-1 and on releases 1.2
+and 1.3 in pad-drc-2; release 1.1's TopVia2 mask is release 1.2's, whose metal ECO left Via4 to TopMetal2 unchanged): the supply strap from each of those pads to the core ring puts
 70 TopVia2 cuts on the pad's own cuts, and the two arrays, on pitches of 1.96 and 2.0 um, merge and crowd (TV2.a,
 cut width, and TV2.b, cut space). Sign-off reads the kit's I/O cells as black boxes and no cut inside them, so its
 DRC passed every release without showing them. The head's release 1.3 ECO stage removes those 140 cuts after its
@@ -63,8 +64,8 @@ GDS of release 1.3, and TV2.a 156 and TV2.b 936 on release 1.2's (`make fix-pad-
 fast-forwarded during release 1.0's flow to 717fe85 (changes that reach only the pad cut session and the pad ring
 check), rebuilt releases 1.0 to 1.3 and passed release 1.3's whole sign-off on the head's layout (`SIGNOFF PASS
 scdma_demod_fix: 31 passed`, `record` 19 of 19; IR drop VDD 7.64 mV, 0.637%) and every own script, the pad ring
-check and its failing case included, in 3 h 09 min; its databases are byte for byte pad-drc-2's. The head's layout of release 1.3 is not released; no tag
-holds it.
+check and its failing case included, in 3 h 09 min; its databases are byte for byte pad-drc-2's. The head's
+layout of release 1.3 is not released; no tag holds it.
 
 Release 1.2's run of record is final-7 (runs/final_7.rst): `make signoff` in a fresh clone of commit 1792aa5
 with an empty build folder rebuilt releases 1.0 to 1.2, passed the whole sign-off of each (`SIGNOFF PASS
