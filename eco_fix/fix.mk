@@ -170,8 +170,8 @@ fix-pad-drc-broken: $(METAL_GDS)
 fix_overrides = METAL_DATABASE=$(fix_build) METAL_CHECKS_BUILD=$(fix_build)/checks METAL_CONFIG=$(FIX_CONFIG) \
   ECO_DATABASE=$(fix_build) ECO_CHECKS_BUILD=$(fix_build)/checks ECO_IR_BUILD=$(fix_build)/ir \
   ECO_IR_ACTIVITY=$(CURDIR)/build/signoff/$(DESIGN)_fix/power/instances.tsv
-fix_checks = fix-pad-drc fix-pad-drc-broken fix-reset-path fix-reset-path-broken metal-scan-sim metal-select-timing metal-floorplan-check \
-  metal-floorplan-broken eco-mbist-sim eco-xcheck eco-hold-area eco-utilization eco-clock-report eco-ir-shift \
+fix_checks = fix-pad-drc fix-pad-drc-broken fix-reset-path fix-reset-path-broken metal-scan-sim metal-select-timing \
+  metal-floorplan-check metal-floorplan-broken eco-mbist-sim eco-xcheck eco-hold-area eco-utilization eco-clock-report eco-ir-shift \
   eco-ir-full
 
 .PHONY: fix-checks

@@ -11,10 +11,11 @@ only in the halo are listed and not judged: the cut-out's own edge makes some th
 on the whole die. Density rules are left out, since they need the whole die and sign-off runs them.
 
 Listed and not counted (NOT_COUNTED): the recommended rule Pad.fR, which the bond pad cell (bondpad_70x70) breaks
-against its I/O cell, as sign-off does; the recommended rules Pad.kR and Pad.d1R where KLayout reports them inside
-the bond pad cell, alike at every placement (its own TopVia2 under its opening, and its opening against its I/O
-cell's Activ); and Seal.n, which needs the whole seal ring's Passiv ring that a cut-out breaks (sign-off judges the
-seal ring on the whole die). A deck that stops, a missing report, a log without the deck's end, or a marker whose
+against its I/O cell, as sign-off does; the recommended rule Pad.kR where KLayout reports it inside the bond pad cell
+(its own TopVia2 under its opening, alike at every placement); the recommended rule Pad.d1R where KLayout reports it
+inside the bond pad cell or where its Activ edge lies inside an sg13g2_IOPad cell (the bond pad's opening against
+its I/O cell's Activ); and Seal.n, which needs the whole seal ring's Passiv ring that a cut-out breaks (sign-off
+judges the seal ring on the whole die). A deck that stops, a missing report, a log without the deck's end, or a marker whose
 shape or cell can't be read fails the check.
 
     python3 eco_fix/pad_drc.py --gds build/fix/final.gds --out build/fix/checks/pad_drc
@@ -36,6 +37,8 @@ import klayout.db as db
 
 IO_CELL = re.compile(r"^(sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler|bondpad)")
 SIDES = ("west", "east", "south", "north")
+
+
 # markers in the band that are listed and not counted: rule prefix, a test on the marker, and the reason. A test
 # takes the cell in which KLayout reports the marker, the marker's second edge in the top cell (an edge pair's
 # second edge, else None) and the boxes of the I/O cells' placements.
@@ -146,8 +149,7 @@ def run_deck(kind, deck, side, path, out, rules, tech, threads):
                          "no_forbidden": "false", "no_pin": "false", "no_recommended": "false", "tables": "main"})
     command = ["klayout", "-b", "-r", deck]
     for key, value in switches.items():
-        if value is not None:
-            command += ["-rd", f"{key}={value}"]
+        command += ["-rd", f"{key}={value}"]
     started = time.time()
     with open(os.path.join(out, f"{side}_{kind}.stdout"), "w") as stdout:
         code = subprocess.call(command, stdout=stdout, stderr=subprocess.STDOUT)
@@ -173,9 +175,10 @@ def placements(path):
 
 
 def read_markers(report, where, judged):
-    """[(rule, reporting cell, bbox in um in the top cell, in the band, second edge or None)] from a KLayout report database. KLayout's hierarchical
-    mode reports a marker once in the cell where it arises; such a marker counts as in the band if any placement
-    of that cell puts it there, so that no marker in the band is read as one in the halo."""
+    """[(rule, reporting cell, bbox in um in the top cell, in the band, second edge or None)] from a KLayout report
+    database. KLayout's hierarchical mode reports a marker once in the cell where it arises; such a marker counts as
+    in the band if any placement of that cell puts it there, so that no marker in the band is read as one in the
+    halo."""
     root = ET.parse(report).getroot()
     items = root.find("items")
     if items is None:

@@ -51,8 +51,10 @@ script, in 2 h 39 min. The later commits change documents and the prerequisite o
 passed again, with `make fix-reset-path-broken`, in final-9's folder at commit df445d2 (and alone at fe8a923).
 
 **Pad ring.** The GDS of every release, 1.0 to 1.3, as released, breaks two of the kit's rules inside the west and
-east VDD pads (`u_pad_vdd_west`, `u_pad_vdd_east`; run on release 1.0's database in pad-drc-1 and on releases 1.2
-and 1.3 in pad-drc-2; release 1.1's TopVia2 mask is release 1.2's, whose metal ECO left Via4 to TopMetal2 unchanged): the supply strap from each of those pads to the core ring puts
+east VDD pads (`u_pad_vdd_west`, `u_pad_vdd_east`; run on release 1.0's database in pad-drc-1, built at 3b9720c,
+and on releases 1.2 and 1.3 in pad-drc-2, built at 3b9720c and 717fe85; release 1.1's TopVia2 mask is release
+1.2's, whose metal ECO left Via4 to TopMetal2 unchanged): the supply strap from each of those pads to the core ring
+puts
 70 TopVia2 cuts on the pad's own cuts, and the two arrays, on pitches of 1.96 and 2.0 um, merge and crowd (TV2.a,
 cut width, and TV2.b, cut space). Sign-off reads the kit's I/O cells as black boxes and no cut inside them, so its
 DRC passed every release without showing them. The head's release 1.3 ECO stage removes those 140 cuts after its
@@ -241,7 +243,8 @@ It is made as a functional ECO on release 1.2's final database.
 State: **signed off and released** (commit fb18e03, tag `release-1.3`). Its run of record is final-8
 (runs/final_8.rst), and release-6 passed the release bars on the same database (runs/release_6.rst). The head's
 layout of release 1.3 differs from the tag's in the TopVia2 mask alone (140 strap cuts removed in two VDD pads, see
-Status; a layer-by-layer XOR of the two GDS files in run pad-drc-2 finds no other difference); it passed the whole sign-off and every own script in final-10 and is not released.
+Status; a layer-by-layer XOR of the two GDS files in run pad-drc-2 finds no other difference); it passed the whole sign-off
+and every own script in final-10 (6aca253 fast-forwarded to 717fe85) and is not released.
 
 - The repair stage splits every patch net over the fanout limit, bus bits included: it matches OpenSTA's nets to
   the patch by their database names (`ECO_DB_NET_NAMES`, set for release 1.3 only), and in final-8 it put 35
@@ -261,7 +264,7 @@ Figures of final-8 (release 1.3's run of record at fb18e03; release 1.2's from f
 | setup and hold, every mode and corner | no negative slack | +0.127 ns (func slow) and +0.045 ns (fast), as release 1.2 (`slack` 78 of 78) | +0.127, +0.045 |
 | slew, capacitance, fanout | none over | none over (`electrical` 37 of 37) | none over |
 | DRC with the kit's extra rules, LVS | clean | clean (2,485 s), 26 of 26 | clean |
-| the kit's main deck and extra rules on the pad ring (own check, head only) | no counted marker | the tag's layout: TV2.a 156, TV2.b 936 (pad-drc-2); the head's: none (pad-drc-2 and final-10, whose whole sign-off of the head's layout also passed, 31 checks) | TV2.a 156, TV2.b 936 (pad-drc-2) |
+| the kit's main deck and extra rules on the pad ring (own check, head only) | no counted marker | the tag's layout: TV2.a 156, TV2.b 936 (pad-drc-2, 3b9720c's stage); the head's: none (pad-drc-2 at 717fe85 and final-10 at 6aca253 fast-forwarded to 717fe85, whose whole sign-off of the head's layout also passed, 31 checks) | TV2.a 156, TV2.b 936 (pad-drc-2 and final-10, `make fix-pad-drc-broken`) |
 | cells added by the ECO | as needed | 189: 138 copied gates, 36 buffers on the patch's nets (35 fanout, one drive), two setup repair buffers, 13 antenna diodes | none (metal-only) |
 | reset path from CONTROL[0] to the 17 output registers | timed, positive slack | 0 faults at slow, typical and fast; release 1.2's database 51 faults at each corner | no path (fails, as the check requires) |
 | scan unloads after 2 and 3 reset edges, select tree at 10 ns | equal; no negative slack | equal in all 45,140 bits; +3.338 ns slow | the same |
