@@ -89,10 +89,13 @@ fix-route: $(fix_build)/final.odb
 
 fix_spef = $(foreach corner,slow typ fast,$(fix_build)/final_$(corner).spef)
 
-# then the supply straps' TopVia2 cuts that lie on a VDD pad's own cuts come out (eco_fix/pad_cuts.tcl)
-$(fix_build)/final.odb: $(fix_build)/2_repair.odb $(call content,fix_route,eco/route_stage.tcl eco_fix/pad_cuts.tcl)
+# then the supply straps' TopVia2 cuts that lie on a VDD pad's own cuts come out (eco_fix/pad_cuts.tcl), and the
+# TopMetal2 supply wires that break the kit's TM2.bR are trimmed to its space (eco_fix/tm2_space.tcl)
+$(fix_build)/final.odb: $(fix_build)/2_repair.odb \
+  $(call content,fix_route,eco/route_stage.tcl eco_fix/pad_cuts.tcl eco_fix/tm2_space.tcl)
 	$(call run_fix_stage,eco/route_stage.tcl,route,ECO_INPUT=2_repair)
 	$(call run_fix_stage,eco_fix/pad_cuts.tcl,pad_cuts)
+	$(call run_fix_stage,eco_fix/tm2_space.tcl,tm2_space)
 
 $(fix_spef) &: $(fix_build)/final.odb $(call content,fix_extract,eco_fix/extract.tcl)
 	$(call run_fix_stage,eco_fix/extract.tcl,extract_final,EXTRACT_STAGE=final)
@@ -165,14 +168,24 @@ fix-pad-drc-broken: $(METAL_GDS)
 	python3 eco_fix/pad_drc.py --gds $(METAL_GDS) --out $(FIX_CHECKS_BUILD)/pad_drc_broken --sides west east \
 	  --expect TV2.a TV2.b --jobs $(PAD_DRC_JOBS)
 
+# the kit's TM2.bR as its rule table states it, on the whole die (eco_fix/tm2_drc.py)
+.PHONY: fix-tm2-drc fix-tm2-drc-broken
+
+fix-tm2-drc: $(FIX_GDS)
+	python3 eco_fix/tm2_drc.py --gds $(FIX_GDS) --out $(FIX_CHECKS_BUILD)/tm2_drc
+
+# passes only when the check finds the rule broken in release 1.2's GDS, whose supply grid is flow/pdn.tcl's
+fix-tm2-drc-broken: $(METAL_GDS)
+	python3 eco_fix/tm2_drc.py --gds $(METAL_GDS) --out $(FIX_CHECKS_BUILD)/tm2_drc_broken --expect
+
 # own checks on release 1.3's database: release 1.2's set less the mask change list, which a change to the base
 # layers makes moot, and the reset path check with its failing case
 fix_overrides = METAL_DATABASE=$(fix_build) METAL_CHECKS_BUILD=$(fix_build)/checks METAL_CONFIG=$(FIX_CONFIG) \
   ECO_DATABASE=$(fix_build) ECO_CHECKS_BUILD=$(fix_build)/checks ECO_IR_BUILD=$(fix_build)/ir \
   ECO_IR_ACTIVITY=$(CURDIR)/build/signoff/$(DESIGN)_fix/power/instances.tsv
-fix_checks = fix-pad-drc fix-pad-drc-broken fix-reset-path fix-reset-path-broken metal-scan-sim metal-select-timing \
-  metal-floorplan-check metal-floorplan-broken eco-mbist-sim eco-xcheck eco-hold-area eco-utilization eco-clock-report eco-ir-shift \
-  eco-ir-full
+fix_checks = fix-tm2-drc fix-tm2-drc-broken fix-pad-drc fix-pad-drc-broken fix-reset-path fix-reset-path-broken \
+  metal-scan-sim metal-select-timing metal-floorplan-check metal-floorplan-broken eco-mbist-sim eco-xcheck eco-hold-area \
+  eco-utilization eco-clock-report eco-ir-shift eco-ir-full
 
 .PHONY: fix-checks
 
