@@ -201,6 +201,12 @@ fix-image: $(fix_build)/final.odb
 	FLOW_BUILD=$(fix_build) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui -exit eco/save_image.tcl > $(fix_logs)/save_image.log 2>&1
 
+# TopMetal1, TopVia2 and TopMetal2 at the core ring's south-west corner and the west VSS pad strap, release 1.2's GDS
+# above and release 1.3's below (eco_fix/tm2_image.py)
+.PHONY: fix-tm2-image
+fix-tm2-image: $(METAL_GDS) $(FIX_GDS)
+	python3 eco_fix/tm2_image.py --before $(METAL_GDS) --after $(FIX_GDS) --out runs/tm2_space.png
+
 # hand-off views of release 1.3's database, written and read back as release 1.0's are
 fix_views_args = VIEWS_BUILD=$(fix_build)/views VIEWS_ODB=$(fix_build)/final.odb VIEWS_GDS=$(FIX_GDS) \
   VIEWS_STAMP=fix_views
