@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Draws the TopMetal2 spacing change: TopMetal1, TopVia2 and TopMetal2 at the core ring's south-west corner and at
-the west VSS pad strap, in a GDS before the change (top row) and after it (bottom row), into one PNG (`make fix-tm2-image`: release
-1.2's GDS above, release 1.3's below).
+the west VSS pad strap, in a GDS before the change (top row) and after it (bottom row), into one PNG
+(`make fix-tm2-image`: release 1.2's GDS above, release 1.3's below).
 
     python3 eco_fix/tm2_image.py --before OLD.gds --after NEW.gds --out runs/tm2_space.png
 """
