@@ -960,6 +960,18 @@ the pad's own cuts join the rail. Sign-off reads the I/O cells as black boxes an
 clean in every release, did not show the fault; ``make fix-pad-drc`` runs the kit's main deck and extra rules on
 the pad ring, and counts no marker on the head's layout.
 
+The head's layout of release 1.3 also changes the TopMetal2 mask of the supply grid. In releases 1.0 to 1.3 as
+tagged, four places break the kit's recommended rule TM2.bR (at least 5.0 um between TopMetal2 lines where one is
+wider than 5.0 um and they run side by side for more than 50.0 um): the VDD and VSS TopMetal2 of the core ring's
+north and south sides, 10 um wide and 3 um apart, and at the west and east VSS pads (``u_pad_vss_west``,
+``u_pad_vss_east``) the 20 um strap to the ring, 4.34 um from the pad's own 13.33 um connection to it. The
+head's ECO stage trims the ring's VSS sides from 10 to 8 um (north side y 2,644.44 to 2,652.44 um, south side
+367.78 to 375.78 um) and the two straps from 20 to 19.34 um (y 615.32 to 634.66 um), and takes out the 176 TopVia2
+cuts that the trimmed wires no longer enclose. The core ring's VDD sides, its TopMetal1 columns and every other
+supply wire are as before. The kit's main deck as installed reports none of the four (its check is shielded by
+the wide line's own edge), nor does sign-off; ``make fix-tm2-drc`` runs the rule unshielded on the whole die and
+counts no marker on the head's layout.
+
 ``make integration-figures`` on final-8's database of release 1.3, with its views' SPEF, gave the pads, straps,
 chains and shift groups of release 1.2, the clock insertion of release 1.1 within 0.002 ns (10,985 gated flops at
 2.791 to 3.596 ns slow and 1.189 to 1.660 ns fast; the output registers at 3.158 to 3.177 ns and 1.230 to 1.239
@@ -1073,7 +1085,9 @@ Known weaknesses
 * On final-3's GDS LVS passes and sign-off's DRC is clean on all 863 rules with density. Every filler shape is on
   the 5 nm grid, TopMetal1 and TopMetal2 are filled, and every density rule holds. Sign-off reads no cut inside an
   I/O cell: the kit's decks on the pad ring find TV2.a and TV2.b in the west and east VDD pads of releases 1.0 to
-  1.3 as tagged, which the head's layout of release 1.3 removes (section Release 1.3).
+  1.3 as tagged, which the head's layout of release 1.3 removes (section Release 1.3). The same releases as tagged
+  break the kit's recommended rule TM2.bR at four places of the supply grid's TopMetal2, which the kit's main deck
+  as installed does not report; the head's layout of release 1.3 trims them (section Release 1.3).
 * The kit's DRC marks 867 recommended-rule markers (Pad.fR, metal exit length) where each bond pad meets its I/O
   cell (final-3). Sign-off does not count them, since they lie inside the pad cells.
 * The antenna check cannot judge the inputs of ``sg13g2_IOPadOut16mA`` and the bond pads, whose LEF gives no

@@ -19,7 +19,10 @@ release 1.1's ECO database from final-4 (byte-identical in final-5; `make eco-im
 and the other cells that the ECO added in yellow. `runs/metal_change.png` shows release 1.2's metal change from run
 metal-1 (`make metal-image`): the select branches and `shift_active` in one colour, the other rewired nets in
 another, over the region where wire was cut or added. `runs/fix_layout.png` shows release 1.3's ECO database from
-final-8 (`make fix-image`), with the 189 cells that the ECO added in yellow.
+final-8 (`make fix-image`), with the 189 cells that the ECO added in yellow. `runs/tm2_space.png` shows the
+TopMetal2 trim of the head's release 1.3 from run tm2-space-1 (`make fix-tm2-image`): TopMetal1, TopVia2 and
+TopMetal2 at the core ring's south-west corner and at the west VSS pad's strap, release 1.2 above and release 1.3
+below.
 
 ## Status
 
@@ -68,6 +71,24 @@ check), rebuilt releases 1.0 to 1.3 and passed release 1.3's whole sign-off on t
 scdma_demod_fix: 31 passed`, `record` 19 of 19; IR drop VDD 7.64 mV, 0.637%) and every own script, the pad ring
 check and its failing case included, in 3 h 09 min; its databases are byte for byte pad-drc-2's. The head's
 layout of release 1.3 is not released; no tag holds it.
+
+**TopMetal2 spacing.** The GDS of every release, 1.0 to 1.3, as released, breaks the kit's recommended rule TM2.bR
+(at least 5.0 um between TopMetal2 lines where one is wider than 5.0 um and they run side by side for more than
+50.0 um) at four places of the supply grid that `flow/pdn.tcl` draws. The check below ran on releases 1.0 to 1.2;
+release 1.3's tagged stage draws no TopMetal2, so its TopMetal2 is release 1.2's. On the north and south sides of the core
+ring the VDD and VSS TopMetal2, 10 um wide each, stand 3 um apart over 1,727 um (markers at (1227.60, 2655.94) and
+(1227.60, 364.28) um); at the west and east VSS pads the 20 um strap from the pad to the ring runs 4.34 um beside
+the pad's own 13.33 um connection to the ring over 74 um (at (337.08, 612.49) and (2118.02, 612.49) um). These are
+the known issues `scdma_demod:drc:rule/TM2.bR`, `scdma_demod_eco:drc:rule/TM2.bR`,
+`scdma_demod_metal:drc:rule/TM2.bR` and, for release 1.3 as tagged, `scdma_demod_fix:drc:rule/TM2.bR`. The kit's
+main deck codes the rule as a shielded separation check between TopMetal2 and its own wide part, in which a wide
+line's own edge shields the facing one, and it reports none of the four; sign-off's DRC passed every release. The
+head's release 1.3 ECO stage trims, after the pad cut session, the VSS side of each pair of ring sides by 2 um and
+each of the two VSS pad straps by 0.66 um on the facing edge, so that each pair stands 5.0 um apart, and takes out
+the 176 TopVia2 cuts that the trimmed wires no longer enclose (`eco_fix/tm2_space.tcl`). For this rule the own
+check `make fix-tm2-drc` (`eco_fix/tm2_drc.py`: the rule as its table states it, the same derivation unshielded,
+on the whole die) stands in for sign-off. In run tm2-space-1 (runs/tm2_space_1.rst) it found the four markers on
+the GDS of releases 1.0, 1.1 and 1.2 and none on the head's release 1.3.
 
 Release 1.2's run of record is final-7 (runs/final_7.rst): `make signoff` in a fresh clone of commit 1792aa5
 with an empty build folder rebuilt releases 1.0 to 1.2, passed the whole sign-off of each (`SIGNOFF PASS
@@ -147,7 +168,7 @@ synthesis had already tied, and the outline stands.
 | hold buffers | under 10% of cell area | 1.41% (967 buffers) | hold-area, final-3 (de20794) |
 | core utilization | 53% | 51.86% | utilization, final-3 (de20794) |
 | LVS | clean | clean (26 of 26 items) | sign-off, final-3 (de20794) |
-| DRC | clean | sign-off clean, fill density included; 867 recommended-rule markers inside the pad cells not counted. Sign-off reads no cut inside an I/O cell: the kit's decks on the pad ring find TV2.a and TV2.b in the west and east VDD pads (see Status; run pad-drc-1) | sign-off, final-3 (de20794) |
+| DRC | clean | sign-off clean, fill density included; 867 recommended-rule markers inside the pad cells not counted. Sign-off reads no cut inside an I/O cell: the kit's decks on the pad ring find TV2.a and TV2.b in the west and east VDD pads (see Status; run pad-drc-1). The kit's recommended rule TM2.bR, read unshielded, finds four places in the supply grid, which the kit's deck does not report (see Status; run tm2-space-1) | sign-off, final-3 (de20794) |
 | fill density, global and worst window | at least 2 points inside every rule | Activ 39.5% (windows from 32.7%), GatPoly 17.3%, Metal1 54.7% (39.0%), Metal2 49.6% (27.7%), Metal3 51.5% (30.8%), Metal4 51.7% (35.2%), Metal5 53.4% (41.2%), TopMetal1 52.3%, TopMetal2 49.5% | the fill's own measurement, final-3 (de20794) |
 | testbench on RTL and on the final netlist | every run passes | bench 16 of 16 items, gate-level 22 of 22 | sign-off bench and gatesim, final-3 (de20794) |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off mutants, final-3 (de20794) |
@@ -236,15 +257,32 @@ It is made as a functional ECO on release 1.2's final database.
 - `make fix-pad-drc` runs the kit's DRC decks on the pad ring of release 1.3's GDS (`eco_fix/pad_drc.py`), and
   `make fix-pad-drc-broken` requires TV2.a and TV2.b on the west and east sides of release 1.2's GDS; both are in
   `make fix-checks` (head only).
+- Then the stage trims the TopMetal2 supply wires that break the kit's TM2.bR (`eco_fix/tm2_space.tcl`, head
+  only): in each pair closer than 5.0 um over more than 50 um, where one is wider than 5.0 um, it trims the wider
+  wire, or at equal widths the one nearer the core's centre, on its facing edge to 5.0 um from the other, and
+  takes out the TopVia2 cuts that the trimmed wire no longer encloses by 0.5 um (TV2.d); a block via keeps its
+  other cuts and shapes in a definition of its own, its TopMetal2 clipped to the wire. It reads the three values
+  and the enclosure from the kit's rule file. On this die it trims the VSS sides of the ring's north and south
+  TopMetal2 from 10 to 8 um and the west and east VSS pad straps from 20 to 19.34 um, and takes out 176 cuts:
+  one row of single cuts in each of the west and east VSS straps' two arrays (28) and where the four north and
+  south VSS straps cross the ring (40), and 108 cuts of the 48 block vias at the ring's corners and its crossings
+  with the VSS TopMetal1 stripes, rebuilt on 4 new definitions. It stops if it finds no such pair (seen on a
+  database that it had already trimmed), if another TopMetal2 wire of the net lies in a trimmed strip, if a trim
+  would leave a wire under TM2.a or a block via without a cut, or if a pair is left.
+- `make fix-tm2-drc` runs TM2.bR on the whole die of release 1.3's GDS (`eco_fix/tm2_drc.py`), unshielded, and
+  `make fix-tm2-drc-broken` requires it broken on release 1.2's GDS; both are in `make fix-checks` (head only).
+  `make fix-tm2-image` draws the two places before and after the trim (`runs/tm2_space.png`).
 - `make fix-checks` runs release 1.2's own checks less the mask change list, and `make fix-reset-path`, which
   requires timed setup and hold paths from CONTROL[0] to the 17 output registers at three corners and their reset
   pins on the configuration reset; it fails on release 1.2's database, as `make fix-reset-path-broken` requires.
 
 State: **signed off and released** (commit fb18e03, tag `release-1.3`). Its run of record is final-8
 (runs/final_8.rst), and release-6 passed the release bars on the same database (runs/release_6.rst). The head's
-layout of release 1.3 differs from the tag's in the TopVia2 mask alone (140 strap cuts removed in two VDD pads, see
-Status; a layer-by-layer XOR of the two GDS files in run pad-drc-2 finds no other difference); it passed the whole sign-off
-and every own script in final-10 (6aca253 fast-forwarded to 717fe85) and is not released.
+layout of release 1.3 differs from the tag's in the TopVia2 mask (140 strap cuts removed in two VDD pads; a
+layer-by-layer XOR of the two GDS files in run pad-drc-2 found no other difference at 717fe85) and, from commit
+430c02b, in the supply grid's TopMetal2 and TopVia2 (four wires trimmed and 176 cuts removed for TM2.bR); see
+Status. It passed the whole sign-off and every own script in tm2-space-1 (430c02b, runs/tm2_space_1.rst) and is
+not released.
 
 - The repair stage splits every patch net over the fanout limit, bus bits included: it matches OpenSTA's nets to
   the patch by their database names (`ECO_DB_NET_NAMES`, set for release 1.3 only), and in final-8 it put 35
@@ -263,13 +301,15 @@ Figures of final-8 (release 1.3's run of record at fb18e03; release 1.2's from f
 | mutants, coverage | bars of the limits | pass (`mutants` 2 of 2, `coverage` 3 of 3; the survivors are release 1.2's four) | pass |
 | setup and hold, every mode and corner | no negative slack | +0.127 ns (func slow) and +0.045 ns (fast), as release 1.2 (`slack` 78 of 78) | +0.127, +0.045 |
 | slew, capacitance, fanout | none over | none over (`electrical` 37 of 37) | none over |
-| DRC with the kit's extra rules, LVS | clean | clean (2,485 s), 26 of 26 | clean |
+| DRC with the kit's extra rules, LVS | clean | clean (2,485 s), 26 of 26; the head's layout clean (2,817 s), 26 of 26 (tm2-space-1) | clean |
 | the kit's main deck and extra rules on the pad ring (own check, head only) | no counted marker | the tag's layout: TV2.a 156, TV2.b 936 (pad-drc-2, 3b9720c's stage); the head's: none (pad-drc-2 at 717fe85 and final-10 at 6aca253 fast-forwarded to 717fe85, whose whole sign-off of the head's layout also passed, 31 checks) | TV2.a 156, TV2.b 936 (pad-drc-2 and final-10, `make fix-pad-drc-broken`) |
+| the kit's TM2.bR, unshielded, on the whole die (own check, head only) | no marker | the tag's layout: not run (its stage draws no TopMetal2, which stays release 1.2's); the head's: none (tm2-space-1 at 430c02b, whose whole sign-off of the head's layout passed, 31 checks, record 19 of 19) | 4, at (1227.60, 364.28), (1227.60, 2655.94), (337.08, 612.49) and (2118.02, 612.49) um (tm2-space-1, `make fix-tm2-drc-broken`; releases 1.0 and 1.1 the same) |
 | cells added by the ECO | as needed | 189: 138 copied gates, 36 buffers on the patch's nets (35 fanout, one drive), two setup repair buffers, 13 antenna diodes | none (metal-only) |
 | reset path from CONTROL[0] to the 17 output registers | timed, positive slack | 0 faults at slow, typical and fast; release 1.2's database 51 faults at each corner | no path (fails, as the check requires) |
 | scan unloads after 2 and 3 reset edges, select tree at 10 ns | equal; no negative slack | equal in all 45,140 bits; +3.338 ns slow | the same |
 | memory BIST, four-state reset, hold buffers, utilization | pass, under limits | pass; pass; 1.40%; 52.03% | pass; pass; 1.41%; 52.02% |
 | static IR drop at 1.25x, own script | at most 2% | full 0.77%, shift 0.21% | 0.77%, 0.21% |
+| static IR drop at the workload's power, sign-off, the head's layout | at most 1.6% | VDD 7.64 mV (0.637%), VSS 7.79 mV (0.649%) (tm2-space-1; VSS 7.63 mV, 0.636%, before the trim in pad-drc-2) | pass (not recorded by net) |
 | MAC port at the pins (integration figures, views' SPEF) | positive slack | setup +1.476 ns slow, hold +0.492 ns fast | +1.473, +0.493 (release 1.0, final-5) |
 
 Weaknesses of release 1.3, not failing items:
@@ -283,6 +323,15 @@ Weaknesses of release 1.3, not failing items:
   the cell puts it in the pad ring, and counts once (run pad-drc-1, runs/pad_drc_1.rst).
 - The strap cuts' removal is a change of the TopVia2 mask made after routing; its effect on the supply is not
   measured apart from sign-off's IR drop and the own IR scripts on the whole database.
+- The TopMetal2 trim is also made after routing, on rectangles of the database: the stage finds pairs of single
+  wires, not of merged shapes, and judges width by a wire's own rectangle. `make fix-tm2-drc` judges the merged
+  layout of the whole die, the kit's cells included. The trim narrows the VSS ring's TopMetal2 sides by a fifth;
+  sign-off's VSS drop rose from 7.63 to 7.79 mV (pad-drc-2 to tm2-space-1), and no other effect on the supply is
+  measured.
+- The kit's main deck as installed codes TM2.bR so that it reports none of the four places in releases 1.0 to 1.3
+  as tagged; the own check reads the rule as its table states it. The deck codes the wide-line spacing rules of
+  Metal1 to Metal5 (M1.e, M1.f, Mn.e, Mn.f) the same way, as a separation check against the layer's own wide part;
+  they are not read again here, and the own check covers TM2.bR alone.
 
 - In zero-delay simulation the output registers see the new datapath reset on the edge at which it changes, so no
   bench test catches a loss of the `&& datapath_rst_n` term of `out_valid`; the reset path check covers it on the
@@ -371,7 +420,7 @@ e6225a9's scripts and configuration; the select tree check and the goal at 12 re
 | mutants caught, coverage | at least release 1.1's | 29 of 30 and 17 of 20; 98.94% of lines, 97.15% of branches | 29 of 30 and 17 of 20; 98.76%, 96.93% |
 | setup and hold in every mode, all corners | no slack more than 10 ps below release 1.1's | +0.127 ns and +0.045 ns; no mode or corner moved by more than 1 ps (runs/metal_1.rst gives all three releases) | +0.127 ns, +0.045 ns |
 | slew, capacitance and fanout | none over | none over; the changed nets drive at most five loads | none over |
-| DRC, LVS, antenna | clean | clean (sign-off; the pad ring's TV2.a and TV2.b, see Status, are outside what it reads) | clean |
+| DRC, LVS, antenna | clean | clean (sign-off; the pad ring's TV2.a and TV2.b, see Status, are outside what it reads, and TM2.bR's four places in the supply grid, see Status, are not reported by the kit's deck) | clean |
 | static IR drop per rail, full load | at most 1.6% | 0.64% at 152.36 mW | 0.64% at 152.35 mW |
 | mask layers changed | no base layer, no kept layer | Metal1 (one 0.005 um2 sliver), Metal2, Metal3, Metal4, Via1, Via2, Via3 changed; Activ, GatPoly, wells, implants, Cont and Via4 to TopMetal2 unchanged | not applicable |
 | scan unloads after 2 and 3 reset edges | equal | equal in all 45,140 bits; each run 0 mismatches in 135,420 bits, 0 macro clock edges in shift | 24 bits differ (the same check, which fails on release 1.1) |
@@ -457,7 +506,7 @@ release 1.0's from the same run. Both databases are byte-identical to final-4's 
 | setup in every mode, all corners | no negative slack | +0.127 ns (func and bist, slow corner, frame buffer 7 write data) | +0.178 ns | sign-off slack, final-5 |
 | hold in every mode, all corners | no negative slack | +0.045 ns (fast corner) | +0.045 ns | sign-off slack, final-5 |
 | slew, capacitance and fanout | none over | none over (the patch's high-fanout nets split behind 61 buffers) | none over | sign-off electrical, final-5 |
-| DRC, LVS, antenna | clean | clean (sign-off; see Status for the pad ring) | clean (the same) | sign-off, final-5 |
+| DRC, LVS, antenna | clean | clean (sign-off; see Status for the pad ring and TM2.bR) | clean (the same) | sign-off, final-5 |
 | static IR drop per rail, full load | at most 1.6% | 0.64% (7.65 mV) at 152.35 mW | 0.64% at 152.82 mW | sign-off ir, final-5 |
 | static IR drop at 1.25x, both workloads, own script | at most 2% | full 0.77%, shift 0.21% | 0.77%, 0.21% | ir-full and ir-shift on the ECO database, final-5 |
 | scan shift through every chain | 0 mismatches, no macro clocked | 0 mismatches in 135,420 bits, 16 chains of 704 to 722 flops | 704 to 705 flops | eco-scan-sim, final-5 |
@@ -588,6 +637,8 @@ from `signoff run signoff/scdma_demod.toml` (release 1.0), `signoff run signoff/
 1.1), `signoff run signoff/scdma_demod_metal.toml` (release 1.2) or `signoff run signoff/scdma_demod_fix.toml`
 (release 1.3) is a sign-off. Sign-off reads the kit's I/O cells as black boxes and no cut inside them; on the pad
 ring the own check `make fix-pad-drc` (the kit's own decks) stands in for it, as section Release 1.3 says.
+Sign-off's DRC, like the kit's main deck, reports no marker of the recommended rule TM2.bR where two wide
+TopMetal2 lines face each other; for that rule the own check `make fix-tm2-drc` stands in (section Status).
 
 ## Test command
 
