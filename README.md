@@ -648,9 +648,10 @@ It installs pytest, runs the model tests, `signoff run --only lock,design,bench,
 configuration, `signoff run --only lock,design,bench` on the configurations of releases 1.1, 1.2 and 1.3 (each
 bench on its patched copy of the RTL and bench), synthesis, the floorplan with pads, macros and power grid, scan
 flop swap, global placement, shift group assignment and chain stitching, detailed placement, the floorplan and scan
-check, and `signoff run --early` on the placed database. It passed in fresh clones of commits 65f14a5 (528 s), 7502f6e
-(about nine minutes), 47ddd93 (481 s), c3bb5a8 (493 s) and df445d2 (533 s), and of c078a37 (about eight minutes) and e9b1459 (about ten
-minutes), with an empty HOME (`ci: 8 passed, 0 failed`).
+check, and `signoff run --early` on the placed database. It passed in fresh clones of commits 65f14a5 (528 s),
+7502f6e (about nine minutes), 47ddd93 (481 s), c3bb5a8 (493 s) and df445d2 (533 s), of c078a37 (about eight
+minutes) and e9b1459 (about ten minutes), and of 6827760 (about nine minutes, beside a `make signoff`), with an
+empty HOME (`ci: 8 passed, 0 failed`).
 
 `make signoff` rebuilds release 1.0 from a clean checkout through the clock tree, repair in every mode, global
 and detailed routing, finish, ECO and GDS, then release 1.1's ECO stage, release 1.2's metal ECO stage and
