@@ -970,7 +970,9 @@ head's ECO stage trims the ring's VSS sides from 10 to 8 um (north side y 2,644.
 cuts that the trimmed wires no longer enclose. The core ring's VDD sides, its TopMetal1 columns and every other
 supply wire are as before. The kit's main deck as installed reports none of the four (its check is shielded by
 the wide line's own edge), nor does sign-off; ``make fix-tm2-drc`` runs the rule unshielded on the whole die and
-counts no marker on the head's layout.
+counts no marker on the head's layout (run tm2-space-1, where it found the four on releases 1.0 to 1.2). In the
+same run sign-off's static drop on VSS was 7.79 mV (0.649%), against 7.63 mV before the trim (pad-drc-2); VDD's
+stayed at 7.64 mV.
 
 ``make integration-figures`` on final-8's database of release 1.3, with its views' SPEF, gave the pads, straps,
 chains and shift groups of release 1.2, the clock insertion of release 1.1 within 0.002 ns (10,985 gated flops at
