@@ -88,7 +88,11 @@ each of the two VSS pad straps by 0.66 um on the facing edge, so that each pair 
 the 176 TopVia2 cuts that the trimmed wires no longer enclose (`eco_fix/tm2_space.tcl`). For this rule the own
 check `make fix-tm2-drc` (`eco_fix/tm2_drc.py`: the rule as its table states it, the same derivation unshielded,
 on the whole die) stands in for sign-off. In run tm2-space-1 (runs/tm2_space_1.rst) it found the four markers on
-the GDS of releases 1.0, 1.1 and 1.2 and none on the head's release 1.3.
+the GDS of releases 1.0, 1.1 and 1.2 and none on the head's release 1.3. final-11 (runs/final_11.rst): `make
+signoff` in a fresh clone of commit 2c85bec rebuilt releases 1.0 to 1.3 byte for byte as tm2-space-1's and passed
+release 1.3's whole sign-off on the head's layout (`SIGNOFF PASS scdma_demod_fix: 31 passed`, `record` 19 of 19)
+and every own script, the TM2.bR check and its failing case included, in 2 h 59 min. The head's layout of release
+1.3 is not released; no tag holds it.
 
 Release 1.2's run of record is final-7 (runs/final_7.rst): `make signoff` in a fresh clone of commit 1792aa5
 with an empty build folder rebuilt releases 1.0 to 1.2, passed the whole sign-off of each (`SIGNOFF PASS
@@ -281,8 +285,8 @@ State: **signed off and released** (commit fb18e03, tag `release-1.3`). Its run 
 layout of release 1.3 differs from the tag's in the TopVia2 mask (140 strap cuts removed in two VDD pads; a
 layer-by-layer XOR of the two GDS files in run pad-drc-2 found no other difference at 717fe85) and, from commit
 430c02b, in the supply grid's TopMetal2 and TopVia2 (four wires trimmed and 176 cuts removed for TM2.bR); see
-Status. It passed the whole sign-off and every own script in tm2-space-1 (430c02b, runs/tm2_space_1.rst) and is
-not released.
+Status. It passed the whole sign-off and every own script in tm2-space-1 (430c02b, runs/tm2_space_1.rst) and in
+final-11 (a fresh clone of 2c85bec, runs/final_11.rst), and is not released.
 
 - The repair stage splits every patch net over the fanout limit, bus bits included: it matches OpenSTA's nets to
   the patch by their database names (`ECO_DB_NET_NAMES`, set for release 1.3 only), and in final-8 it put 35
