@@ -427,7 +427,7 @@ standard cells without fill, with macros and pads left out.
      - :doc:`tm2_space_1`
    * - final-11
      - 2c85bec, fresh clone, make signoff; the TopMetal2 trim in release 1.3's stage
-     - releases 1.0 to 1.3 rebuilt byte for byte as tm2-space-1's, release 1.3's whole sign-off (SIGNOFF PASS, 31 checks, record 19 of 19), own scripts with the TM2.bR check and its failing case passed
+     - releases 1.0 to 1.3 rebuilt (databases byte for byte tm2-space-1's), release 1.3's whole sign-off (SIGNOFF PASS, 31 checks, record 19 of 19), own scripts with the TM2.bR check and its failing case passed
      - +0.127 (sign-off)
      - 0
      - +0.045 (fast)

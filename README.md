@@ -89,10 +89,10 @@ the 176 TopVia2 cuts that the trimmed wires no longer enclose (`eco_fix/tm2_spac
 check `make fix-tm2-drc` (`eco_fix/tm2_drc.py`: the rule as its table states it, the same derivation unshielded,
 on the whole die) stands in for sign-off. In run tm2-space-1 (runs/tm2_space_1.rst) it found the four markers on
 the GDS of releases 1.0, 1.1 and 1.2 and none on the head's release 1.3. final-11 (runs/final_11.rst): `make
-signoff` in a fresh clone of commit 2c85bec rebuilt releases 1.0 to 1.3 byte for byte as tm2-space-1's and passed
-release 1.3's whole sign-off on the head's layout (`SIGNOFF PASS scdma_demod_fix: 31 passed`, `record` 19 of 19)
-and every own script, the TM2.bR check and its failing case included, in 2 h 59 min. The head's layout of release
-1.3 is not released; no tag holds it.
+signoff` in a fresh clone of commit 2c85bec rebuilt releases 1.0 to 1.3 (databases byte for byte tm2-space-1's,
+release 1.3's GDS equal to it on every layer) and passed release 1.3's whole sign-off on the head's layout
+(`SIGNOFF PASS scdma_demod_fix: 31 passed`, `record` 19 of 19) and every own script, the TM2.bR check and its
+failing case included, in 2 h 59 min.
 
 Release 1.2's run of record is final-7 (runs/final_7.rst): `make signoff` in a fresh clone of commit 1792aa5
 with an empty build folder rebuilt releases 1.0 to 1.2, passed the whole sign-off of each (`SIGNOFF PASS
