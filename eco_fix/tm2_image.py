@@ -8,6 +8,7 @@ the west VSS pad strap, in a GDS before the change (top row) and after it (botto
 import argparse
 import os
 import sys
+import tempfile
 
 import klayout.db as db
 import klayout.lay as lay
@@ -51,22 +52,18 @@ def main():
     for path in (args.before, args.after):
         if not os.path.isfile(path):
             sys.exit(f"tm2 image: {path} is missing")
-    folder = os.path.dirname(os.path.abspath(args.out))
-    parts = []
-    for row, gds in enumerate((args.before, args.after)):
-        for column, (_, box) in enumerate(WINDOWS):
-            path = os.path.join(folder, f".tm2_panel_{row}_{column}.png")
-            panel(gds, box, path)
-            parts.append((row, column, path))
     # the four panels into one image, by KLayout's own image class
     sheet = lay.PixelBuffer(PANEL[0] * len(WINDOWS), PANEL[1] * 2)
     sheet.fill(0xffffffff)
-    for row, column, path in parts:
-        part = lay.PixelBuffer.read_png(path)
-        for y in range(part.height()):
-            for x in range(part.width()):
-                sheet.set_pixel(column * PANEL[0] + x, row * PANEL[1] + y, part.pixel(x, y))
-        os.remove(path)
+    with tempfile.TemporaryDirectory() as scratch:
+        for row, gds in enumerate((args.before, args.after)):
+            for column, (_, box) in enumerate(WINDOWS):
+                path = os.path.join(scratch, f"panel_{row}_{column}.png")
+                panel(gds, box, path)
+                part = lay.PixelBuffer.read_png(path)
+                for y in range(part.height()):
+                    for x in range(part.width()):
+                        sheet.set_pixel(column * PANEL[0] + x, row * PANEL[1] + y, part.pixel(x, y))
     sheet.write_png(args.out)
     print(f"tm2 image: {args.out} ({', '.join(name for name, _ in WINDOWS)}; before above, after below)")
     return 0

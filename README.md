@@ -12,17 +12,16 @@ and memory BIST.
 
 ![routed chip: pads, the frame-buffer column on the west, state and map macros on the east](runs/layout.png)
 
-The design is specified in `doc/specification.rst`, its ports and registers in `doc/interface.rst`, its use on a
-board and tester in `doc/integration.rst`, and the review of its plan in `doc/design_review.rst`. Runs are listed
-in `runs/runs.rst`; `runs/routed.png` is the large picture of the routed chip, and `runs/eco_layout.png` shows
-release 1.1's ECO database from final-4 (byte-identical in final-5; `make eco-image`) with the spare cells in green
-and the other cells that the ECO added in yellow. `runs/metal_change.png` shows release 1.2's metal change from run
-metal-1 (`make metal-image`): the select branches and `shift_active` in one colour, the other rewired nets in
-another, over the region where wire was cut or added. `runs/fix_layout.png` shows release 1.3's ECO database from
-final-8 (`make fix-image`), with the 189 cells that the ECO added in yellow. `runs/tm2_space.png` shows the
-TopMetal2 trim of the head's release 1.3 from run tm2-space-1 (`make fix-tm2-image`): TopMetal1, TopVia2 and
-TopMetal2 at the core ring's south-west corner and at the west VSS pad's strap, release 1.2 above and release 1.3
-below.
+The design is specified in `doc/specification.rst`, its ports and registers in `doc/interface.rst`, its use on a board
+and tester in `doc/integration.rst`, and the review of its plan in `doc/design_review.rst`. Runs are listed in
+`runs/runs.rst`; `runs/routed.png` is the large picture of the routed chip, and `runs/eco_layout.png` shows release
+1.1's ECO database from final-4 (byte-identical in final-5; `make eco-image`) with the spare cells in green and the
+other cells that the ECO added in yellow. `runs/metal_change.png` shows release 1.2's metal change from run metal-1
+(`make metal-image`): the select branches and `shift_active` in one colour, the other rewired nets in another, over the
+region where wire was cut or added. `runs/fix_layout.png` shows release 1.3's ECO database from final-8
+(`make fix-image`), with the 189 cells that the ECO added in yellow. `runs/tm2_space.png` shows the TopMetal2 trim of
+the head's release 1.3 from run tm2-space-1's GDS files (`make fix-tm2-image` at 4367471): TopMetal1, TopVia2 and
+TopMetal2 at the core ring's south-west corner and at the west VSS pad's strap, release 1.2 above and release 1.3 below.
 
 ## Status
 
@@ -72,27 +71,26 @@ scdma_demod_fix: 31 passed`, `record` 19 of 19; IR drop VDD 7.64 mV, 0.637%) and
 check and its failing case included, in 3 h 09 min; its databases are byte for byte pad-drc-2's. The head's
 layout of release 1.3 is not released; no tag holds it.
 
-**TopMetal2 spacing.** The GDS of every release, 1.0 to 1.3, as released, breaks the kit's recommended rule TM2.bR
-(at least 5.0 um between TopMetal2 lines where one is wider than 5.0 um and they run side by side for more than
-50.0 um) at four places of the supply grid that `flow/pdn.tcl` draws. The check below ran on releases 1.0 to 1.2;
-release 1.3's tagged stage draws no TopMetal2, so its TopMetal2 is release 1.2's. On the north and south sides of the core
-ring the VDD and VSS TopMetal2, 10 um wide each, stand 3 um apart over 1,727 um (markers at (1227.60, 2655.94) and
-(1227.60, 364.28) um); at the west and east VSS pads the 20 um strap from the pad to the ring runs 4.34 um beside
-the pad's own 13.33 um connection to the ring over 74 um (at (337.08, 612.49) and (2118.02, 612.49) um). These are
-the known issues `scdma_demod:drc:rule/TM2.bR`, `scdma_demod_eco:drc:rule/TM2.bR`,
-`scdma_demod_metal:drc:rule/TM2.bR` and, for release 1.3 as tagged, `scdma_demod_fix:drc:rule/TM2.bR`. The kit's
-main deck codes the rule as a shielded separation check between TopMetal2 and its own wide part, in which a wide
-line's own edge shields the facing one, and it reports none of the four; sign-off's DRC passed every release. The
-head's release 1.3 ECO stage trims, after the pad cut session, the VSS side of each pair of ring sides by 2 um and
-each of the two VSS pad straps by 0.66 um on the facing edge, so that each pair stands 5.0 um apart, and takes out
-the 176 TopVia2 cuts that the trimmed wires no longer enclose (`eco_fix/tm2_space.tcl`). For this rule the own
-check `make fix-tm2-drc` (`eco_fix/tm2_drc.py`: the rule as its table states it, the same derivation unshielded,
-on the whole die) stands in for sign-off. In run tm2-space-1 (runs/tm2_space_1.rst) it found the four markers on
-the GDS of releases 1.0, 1.1 and 1.2 and none on the head's release 1.3. final-11 (runs/final_11.rst): `make
-signoff` in a fresh clone of commit 2c85bec rebuilt releases 1.0 to 1.3 (databases byte for byte tm2-space-1's,
-release 1.3's GDS equal to it on every layer) and passed release 1.3's whole sign-off on the head's layout
-(`SIGNOFF PASS scdma_demod_fix: 31 passed`, `record` 19 of 19) and every own script, the TM2.bR check and its
-failing case included, in 2 h 59 min.
+**TopMetal2 spacing.** The GDS of every release, 1.0 to 1.3, as released, breaks the kit's recommended rule TM2.bR (at
+least 5.0 um between TopMetal2 lines where one is wider than 5.0 um and they run side by side for more than 50.0 um) at
+four places of the supply grid that `flow/pdn.tcl` draws. The check below ran on releases 1.0 to 1.2; release 1.3's
+tagged stage draws no TopMetal2, so its TopMetal2 is release 1.2's. On the north and south sides of the core ring the
+VDD and VSS TopMetal2, 10 um wide each, stand 3 um apart over 1,727 um (markers at (1227.60, 2655.94) and (1227.60,
+364.28) um); at the west and east VSS pads the 20 um strap from the pad to the ring runs 4.34 um beside the pad's own
+13.33 um connection to the ring over 74 um (at (337.08, 612.49) and (2118.02, 612.49) um). These are the known issues
+`scdma_demod:drc:rule/TM2.bR`, `scdma_demod_eco:drc:rule/TM2.bR`, `scdma_demod_metal:drc:rule/TM2.bR` and, for release
+1.3 as tagged, `scdma_demod_fix:drc:rule/TM2.bR`. The kit's main deck codes the rule as a shielded separation check
+between TopMetal2 and its own wide part, in which a wide line's own edge shields the facing one, and it reports none of
+the four; sign-off's DRC passed every release. The head's release 1.3 ECO stage trims, after the pad cut session, the
+VSS side of each pair of ring sides by 2 um and each of the two VSS pad straps by 0.66 um on the facing edge, so that
+each pair stands 5.0 um apart, and takes out the 176 TopVia2 cuts that the trimmed wires no longer enclose
+(`eco_fix/tm2_space.tcl`). For this rule the own check `make fix-tm2-drc` (`eco_fix/tm2_drc.py`: the rule as its table
+states it, the same derivation unshielded, on the whole die) stands in for sign-off. In run tm2-space-1
+(runs/tm2_space_1.rst, commit 430c02b) it found the four markers on the GDS of releases 1.0, 1.1 and 1.2 and none on the
+head's release 1.3. final-11 (runs/final_11.rst): `make signoff` in a fresh clone of commit 2c85bec rebuilt releases 1.0
+to 1.3 (databases byte for byte tm2-space-1's, release 1.3's GDS equal to it on every layer) and passed release 1.3's
+whole sign-off on the head's layout (`SIGNOFF PASS scdma_demod_fix: 31 passed`, `record` 19 of 19) and every own script,
+the TM2.bR check and its failing case included, in 2 h 59 min.
 
 Release 1.2's run of record is final-7 (runs/final_7.rst): `make signoff` in a fresh clone of commit 1792aa5
 with an empty build folder rebuilt releases 1.0 to 1.2, passed the whole sign-off of each (`SIGNOFF PASS
@@ -267,7 +265,8 @@ It is made as a functional ECO on release 1.2's final database.
   takes out the TopVia2 cuts that the trimmed wire no longer encloses by 0.5 um (TV2.d); a block via keeps its
   other cuts and shapes in a definition of its own, its TopMetal2 clipped to the wire. It reads the three values
   and the enclosure from the kit's rule file. On this die it trims the VSS sides of the ring's north and south
-  TopMetal2 from 10 to 8 um and the west and east VSS pad straps from 20 to 19.34 um, and takes out 176 cuts:
+  TopMetal2 from 10 to 8 um and the west and east VSS pad straps from 20 to 19.34 um, and takes out 176 cuts
+  (tm2-space-1 at 430c02b, and the same in final-11):
   one row of single cuts in each of the west and east VSS straps' two arrays (28) and where the four north and
   south VSS straps cross the ring (40), and 108 cuts of the 48 block vias at the ring's corners and its crossings
   with the VSS TopMetal1 stripes, rebuilt on 4 new definitions. It stops if it finds no such pair (seen on a
@@ -305,7 +304,7 @@ Figures of final-8 (release 1.3's run of record at fb18e03; release 1.2's from f
 | mutants, coverage | bars of the limits | pass (`mutants` 2 of 2, `coverage` 3 of 3; the survivors are release 1.2's four) | pass |
 | setup and hold, every mode and corner | no negative slack | +0.127 ns (func slow) and +0.045 ns (fast), as release 1.2 (`slack` 78 of 78) | +0.127, +0.045 |
 | slew, capacitance, fanout | none over | none over (`electrical` 37 of 37) | none over |
-| DRC with the kit's extra rules, LVS | clean | clean (2,485 s), 26 of 26; the head's layout clean (2,817 s), 26 of 26 (tm2-space-1) | clean |
+| DRC with the kit's extra rules, LVS | clean | clean (2,485 s), 26 of 26; the head's layout clean (2,817 s), 26 of 26 (tm2-space-1, 430c02b) | clean |
 | the kit's main deck and extra rules on the pad ring (own check, head only) | no counted marker | the tag's layout: TV2.a 156, TV2.b 936 (pad-drc-2, 3b9720c's stage); the head's: none (pad-drc-2 at 717fe85 and final-10 at 6aca253 fast-forwarded to 717fe85, whose whole sign-off of the head's layout also passed, 31 checks) | TV2.a 156, TV2.b 936 (pad-drc-2 and final-10, `make fix-pad-drc-broken`) |
 | the kit's TM2.bR, unshielded, on the whole die (own check, head only) | no marker | the tag's layout: not run (its stage draws no TopMetal2, which stays release 1.2's); the head's: none (tm2-space-1 at 430c02b, whose whole sign-off of the head's layout passed, 31 checks, record 19 of 19) | 4, at (1227.60, 364.28), (1227.60, 2655.94), (337.08, 612.49) and (2118.02, 612.49) um (tm2-space-1, `make fix-tm2-drc-broken`; releases 1.0 and 1.1 the same) |
 | cells added by the ECO | as needed | 189: 138 copied gates, 36 buffers on the patch's nets (35 fanout, one drive), two setup repair buffers, 13 antenna diodes | none (metal-only) |
@@ -313,7 +312,7 @@ Figures of final-8 (release 1.3's run of record at fb18e03; release 1.2's from f
 | scan unloads after 2 and 3 reset edges, select tree at 10 ns | equal; no negative slack | equal in all 45,140 bits; +3.338 ns slow | the same |
 | memory BIST, four-state reset, hold buffers, utilization | pass, under limits | pass; pass; 1.40%; 52.03% | pass; pass; 1.41%; 52.02% |
 | static IR drop at 1.25x, own script | at most 2% | full 0.77%, shift 0.21% | 0.77%, 0.21% |
-| static IR drop at the workload's power, sign-off, the head's layout | at most 1.6% | VDD 7.64 mV (0.637%), VSS 7.79 mV (0.649%) (tm2-space-1; VSS 7.63 mV, 0.636%, before the trim in pad-drc-2) | pass (not recorded by net) |
+| static IR drop at the workload's power, sign-off, the head's layout | at most 1.6% | VDD 7.64 mV (0.637%), VSS 7.79 mV (0.649%) (tm2-space-1 at 430c02b and final-11 at 2c85bec; VSS 7.63 mV, 0.636%, before the trim in pad-drc-2 at 717fe85) | pass (not recorded by net) |
 | MAC port at the pins (integration figures, views' SPEF) | positive slack | setup +1.476 ns slow, hold +0.492 ns fast | +1.473, +0.493 (release 1.0, final-5) |
 
 Weaknesses of release 1.3, not failing items:
@@ -327,10 +326,10 @@ Weaknesses of release 1.3, not failing items:
   the cell puts it in the pad ring, and counts once (run pad-drc-1, runs/pad_drc_1.rst).
 - The strap cuts' removal is a change of the TopVia2 mask made after routing; its effect on the supply is not
   measured apart from sign-off's IR drop and the own IR scripts on the whole database.
-- The TopMetal2 trim is also made after routing, on rectangles of the database: the stage finds pairs of single
-  wires, not of merged shapes, and judges width by a wire's own rectangle. `make fix-tm2-drc` judges the merged
-  layout of the whole die, the kit's cells included. The trim narrows the VSS ring's TopMetal2 sides by a fifth;
-  sign-off's VSS drop rose from 7.63 to 7.79 mV (pad-drc-2 to tm2-space-1), and no other effect on the supply is
+- The TopMetal2 trim is also made after routing, on rectangles of the database: the stage finds pairs of single wires,
+  not of merged shapes, and judges width by a wire's own rectangle. `make fix-tm2-drc` judges the merged layout of the
+  whole die, the kit's cells included. The trim narrows the VSS ring's TopMetal2 sides by a fifth; sign-off's VSS drop
+  rose from 7.63 to 7.79 mV (pad-drc-2 at 717fe85 to tm2-space-1 at 430c02b), and no other effect on the supply is
   measured.
 - The kit's main deck as installed codes TM2.bR so that it reports none of the four places in releases 1.0 to 1.3
   as tagged; the own check reads the rule as its table states it. The deck codes the wide-line spacing rules of
